@@ -1,0 +1,70 @@
+include = "signoff/fdu.limits.toml"
+name = "fdu-$rev"
+design = "designs/fdu.json"
+
+[vars]
+rev = "a0"
+
+[files]
+synth = "build/fdu/1_synth.v"
+def = "build/fdu/9_final.def"
+gds = "build/fdu/9_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fdu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdu_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macro/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fdu_slice"
+lef = "build/fdu_slice/fdu_slice.lef"
+gds = "build/fdu_slice/9_final.gds"
+lib = { slow = "build/fdu_slice/fdu_slice_ss.lib", fast = "build/fdu_slice/fdu_slice_ff.lib" }
+
+# The phase input comes from a register of the cluster's clock divider that
+# sits beside the clock entry, so it arrives early in the core cycle.
+[[timing.port]]
+name = "clk_axi_phase"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Resets assert asynchronously into their synchronizers; the bound is the
+# set_max_delay of the constraints, not a port budget.
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Scan shift at 100 MHz from the tester.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into its own two-stage synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after placement"
