@@ -386,3 +386,19 @@ ports, all on the edge that faces the spine. Requests and verdicts carry a
      - in, in, out
      - 1, 8, 8
      - Scan, eight chains
+
+Revision B1
+-----------
+
+The B1 stepping changes two things that are seen at the ports.
+
+A miss whose window holds eight valid slots of the current epoch survives
+without insertion, so no current slot is ever evicted. Such a miss is still
+counted in ``EVICTIONS`` and ``CURRENT_EVICTIONS``, which in B1 count the
+misses that found no free slot and those of them that found every slot
+current.
+
+``STATUS`` bit 2 becomes ``CREDIT_HOLD``. It is set in every cycle in which
+the allocator holds back a request for lack of slice credit, and it stays set
+until software writes 1 to it. Writing 0 has no effect. The other ``STATUS``
+bits stay read-only.
