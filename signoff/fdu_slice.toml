@@ -22,12 +22,18 @@ sdc = ["constraints/fdu_slice_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/macro/fakeregfile_128x64.sv"]
 
+# The clock arrives from the top's tree at the middle of the pin edge.
+[[timing.port]]
+name = "core_clk"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
 # Requests, control and return ready come from top registers across up to
 # 350 um of spine, and every output goes to a top register the same way, so
 # each side of the crossing takes half of the 909 ps period.
 [[timing.port]]
 name = "req_*"
-modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
@@ -35,7 +41,6 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "ret_*"
-modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
@@ -43,7 +48,6 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "ctl_*"
-modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
@@ -51,7 +55,6 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "evt_*"
-modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
@@ -66,12 +69,12 @@ output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
-# Scan shift at 100 MHz: chains enter and leave through top scan flops.
+# Scan chains enter and leave through top scan flops in the spine, as the
+# requests do; shift at 100 MHz leaves far more than this.
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 

@@ -1,0 +1,99 @@
+# Sogamoso-FDU implementation flow
+#
+# Conventions shared by both levels (flow/slice.mk, flow/top.mk):
+# - Each level builds in build/LEVEL/ (fdu_slice, fdu), with logs in logs/ and
+#   reports in reports/ below it.
+# - Stage results have fixed names: 1_synth.v, 2_floorplan.odb, 3_pdn.odb,
+#   4_scan.odb, 5_1_gpl.odb, 5_2_stitch.odb, 5_3_dpl.odb with placed.def, and
+#   later 6_cts, 7_grt, 8_drt, 9_final. Only the router reads its .odb files, so
+#   a stage writes a DEF wherever another tool reads its result.
+# - Stage scripts are flow/common/*.tcl and flow/LEVEL/*.tcl. They read all
+#   inputs and settings from the environment in LEVEL_ENV: BUILD, LEVEL, THREADS,
+#   the kit (KIT_ENV: PLATFORM_DIR, TECH_LEF, CELL_LEFS, MACRO_LEFS, LIBS_SS,
+#   LIBS_FF, DONT_USE), SDC_FUNC, SDC_SHIFT and the level's own settings.
+#   flow/common/kit.tcl gives load_netlist, load_stage NAME and save_stage NAME.
+# - $(call synth_stage,LEVEL,INPUTS) makes build/LEVEL/1_synth.v with the
+#   synthesis script and LEVEL_SYNTH_ENV (SYNTH_TOP, SYNTH_FILES, SYNTH_LIBS,
+#   SYNTH_SDC, SYNTH_BLACKBOXES and the rest, see tools/README.rst).
+# - $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUT) makes build/LEVEL/STAGE.odb
+#   from INPUT. LEVEL_SETTINGS lists the files besides the scripts that the
+#   stages read.
+# - A stage is redone when the content of its inputs, scripts, settings files
+#   or LEVEL_ENV changes, not their dates: its stamp file is rewritten only then.
+# - Tool commands come from tools/tools.mk (SYNTH, PNR, SIM, EQUIV). THREADS
+#   defaults to 4 and is given to every run.
+# - place, early and ci collect both levels; flow/top.mk adds the top's targets
+#   to them.
+
+ROOT := $(CURDIR)
+BUILD_ROOT := build
+PYTHON ?= python3
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+STAMP := $(PYTHON) scripts/stamp.py
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all place early ci FORCE
+
+all: place
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEF := $(PLATFORM_DIR)/lef
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(KIT_LEF)/fakeregfile_128x64.lef
+MACRO_LIB := $(KIT_LIB)/fakeregfile_128x64.lib
+
+# LVT first: it gives the flops, clock buffers and tie cells, SLVT only speed.
+kit_libs = $(foreach vt,LVT SLVT,$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+LIBS_SS := $(call kit_libs,SS)
+LIBS_FF := $(call kit_libs,FF)
+
+# DFFHQx4 has no scan twin, the scan flops are put in by the flow, and the
+# other sequential cells have no place in a full-scan, rising-edge design.
+# DFFASRHQN stays usable: the reset synchronizers need its asynchronous clear.
+DONT_USE := DFFHQx4_* DFFLQ* DHLx* DLLx* SDF* *DC_ASAP7*
+LAYOUT_DONT_USE := DFFHQx4_* DFFLQ* DHLx* DLLx* *DC_ASAP7*
+
+KIT_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
+  MACRO_LEFS='$(MACRO_LEFS)' LIBS_SS='$(LIBS_SS) $(MACRO_LIB)' LIBS_FF='$(LIBS_FF) $(MACRO_LIB)' \
+  DONT_USE='$(LAYOUT_DONT_USE)'
+
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+
+# $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUT)
+define layout_stage
+$(BUILD_ROOT)/$(1)/$(2).stamp: $(4) $(3) $(FLOW_COMMON) $$($(1)_SETTINGS) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) --text "$$($(1)_ENV)"
+$(BUILD_ROOT)/$(1)/$(2).odb: $(BUILD_ROOT)/$(1)/$(2).stamp
+	@mkdir -p $(BUILD_ROOT)/$(1)/logs $(BUILD_ROOT)/$(1)/reports
+	@echo "$(1): $(2) ($(3))"
+	@env $$($(1)_ENV) $(PNR) $(3) > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 || \
+	  { tail -5 $(BUILD_ROOT)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+# $(call synth_stage,LEVEL,INPUTS)
+define synth_stage
+$(BUILD_ROOT)/$(1)/1_synth.stamp: $(2) $(SYNTH_SCRIPT) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) --text "$$($(1)_SYNTH_ENV)"
+$(BUILD_ROOT)/$(1)/1_synth.v: $(BUILD_ROOT)/$(1)/1_synth.stamp
+	@mkdir -p $(BUILD_ROOT)/$(1)/logs $(BUILD_ROOT)/$(1)/reports
+	@echo "$(1): 1_synth"
+	@env $$($(1)_SYNTH_ENV) $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD_ROOT)/$(1)/logs/1_synth.log 2>&1 || \
+	  { tail -5 $(BUILD_ROOT)/$(1)/logs/1_synth.log; exit 1; }
+endef
+
+include flow/slice.mk
+-include flow/top.mk
+
+ci: place early
+
+FORCE:
