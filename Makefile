@@ -22,8 +22,9 @@
 #   or LEVEL_ENV changes, not their dates: its stamp file is rewritten only then.
 # - Tool commands come from tools/tools.mk (SYNTH, PNR, SIM, EQUIV). THREADS
 #   defaults to 4 and is given to every run.
-# - place, early and ci collect both levels; flow/top.mk adds the top's targets
-#   to them.
+# - place, early, equiv and ci collect both levels; flow/top.mk adds the top's
+#   targets to them. tools/equiv.mk proves each level's last netlist (the
+#   stage in SLICE_EQUIV_STAGE or TOP_EQUIV_STAGE) equal to its RTL.
 
 ROOT := $(CURDIR)
 BUILD_ROOT := build
@@ -93,7 +94,8 @@ endef
 
 include flow/slice.mk
 -include flow/top.mk
+include tools/equiv.mk
 
-ci: place early
+ci: place early equiv
 
 FORCE:

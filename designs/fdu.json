@@ -12,6 +12,7 @@
     "rtl/fdu_clock_reset.sv",
     "rtl/fdu_axi_slave.sv",
     "rtl/fdu_control.sv",
+    "rtl/fdu_request_rank.sv",
     "rtl/fdu_ingress.sv",
     "rtl/fdu_allocator.sv",
     "rtl/fdu_collector.sv",
@@ -19,14 +20,36 @@
     "rtl/fdu.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fdu_tb",
-    "files": ["tb/macro/fakeregfile_128x64.sv", "tb/fdu_tb_pkg.sv", "tb/fdu_tb.sv"],
+    "files": [
+      "tb/macro/fakeregfile_128x64.sv",
+      "tb/fdu_tb_pkg.sv",
+      "tb/fdu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -43,9 +66,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/fdu_model.py",
-  "macros": ["fakeregfile_128x64", "fdu_slice"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fdu_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/fdu_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fdu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -10,8 +10,18 @@
     "rtl/fdu_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "fdu_tb",
     "instance": "dut.u_slice_0",
@@ -20,6 +30,7 @@
       "rtl/fdu_clock_reset.sv",
       "rtl/fdu_axi_slave.sv",
       "rtl/fdu_control.sv",
+      "rtl/fdu_request_rank.sv",
       "rtl/fdu_ingress.sv",
       "rtl/fdu_allocator.sv",
       "rtl/fdu_collector.sv",
@@ -30,15 +41,32 @@
       "tb/fdu_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fdu_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/fdu_slice_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fdu_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
