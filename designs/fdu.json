@@ -47,9 +47,7 @@
       "tb/fdu_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

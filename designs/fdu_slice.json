@@ -24,7 +24,7 @@
   },
   "bench": {
     "top": "fdu_tb",
-    "instance": "dut.u_slice_0",
+    "instance": "dut.g_slice[0].u_slice",
     "files": [
       "rtl/fdu_sync.sv",
       "rtl/fdu_clock_reset.sv",
@@ -41,9 +41,7 @@
       "tb/fdu_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload"
