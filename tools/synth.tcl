@@ -51,5 +51,5 @@ report_results > $build/reports/synth_results.txt
 report_checks -path_count 20 > $build/reports/synth_paths.txt
 report_cell_usage > $build/reports/synth_cells.txt
 write_netlist $build/1_synth.v
-write_reference -findings $build/synth/reference.findings {*}$boxes $build/synth/reference.v
+write_reference -findings $build/synth/reference.findings $build/synth/reference.v
 write_cell_counts -netlist $build/1_synth.v -top $top $build/reports/synth_counts.txt
