@@ -96,6 +96,26 @@ include flow/slice.mk
 -include flow/top.mk
 include tools/equiv.mk
 
-ci: place early equiv
+# Function checks at both levels: lock, design, bench and mutants
+.PHONY: bench floorplan_check slice_floorplan_check top_floorplan_check
+bench:
+	$(SIGNOFF) run -j $(THREADS) signoff/fdu.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/signoff_bench_top
+	$(SIGNOFF) run -j $(THREADS) signoff/fdu_slice.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/signoff_bench_slice
+
+# Floorplan and scan targets of each placed level
+# $(call floorplan_check,LEVEL,PLACED_DEF,SETTINGS,MACRO_LEFS)
+define floorplan_check
+	env TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(4)' \
+	  $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(1) $(2) $(3) \
+	  > $(BUILD_ROOT)/$(1)/reports/floorplan_check.txt 2>&1; status=$$?; \
+	  grep -E '^(FAIL|PASS|note)' $(BUILD_ROOT)/$(1)/reports/floorplan_check.txt; exit $$status
+endef
+floorplan_check: slice_floorplan_check top_floorplan_check
+slice_floorplan_check: $(SLICE)/placed.def
+	$(call floorplan_check,fdu_slice,$(SLICE)/placed.def,flow/slice.mk,$(MACRO_LEFS))
+top_floorplan_check: $(TOP)/placed.def
+	$(call floorplan_check,fdu,$(TOP)/placed.def,flow/top.mk,$(MACRO_LEFS) $(SLICE_LEF))
+
+ci: bench place early equiv floorplan_check
 
 FORCE:

@@ -72,7 +72,6 @@ def main():
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
-    core = block.getCoreArea()
 
     # Outline
     report("outline", die.dx() > 0 and die.dy() > 0,
@@ -193,7 +192,9 @@ def main():
            + (f" ({', '.join(misplaced[:4])})" if misplaced else ""))
 
     # Utilization
-    core_area = core.dx() * core.dy()
+    # A DEF carries no core box, and the rows cover only part of the top, so the
+    # core is taken as the die, as both floorplans make it.
+    core_area = die.dx() * die.dy()
     cell_area = 0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -223,33 +224,55 @@ def main():
     broken = []
     scan_ins = sorted((b for b in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", b.getName())),
                       key=lambda b: int(re.search(r"\d+", b.getName()).group()))
+    def chain_step(net):
+        # The next chain element on a net, seen through buffers and inverters:
+        # (kind, instance, pin) with kind "port", "flop" or "block"
+        frontier = [net]
+        visited = set()
+        while frontier:
+            current = frontier.pop(0)
+            if current is None or current.getName() in visited:
+                continue
+            visited.add(current.getName())
+            ends = [b.getName() for b in current.getBTerms() if b.getIoType() == "OUTPUT"]
+            if ends:
+                return ("port", None, ends[0])
+            for iterm in current.getITerms():
+                if iterm.isOutputSignal():
+                    continue
+                pin = iterm.getMTerm().getName()
+                inst = iterm.getInst()
+                master = inst.getMaster()
+                if master.isBlock():
+                    if re.fullmatch(r"scan_in\[\d+\]", pin):
+                        return ("block", inst, pin)
+                elif pin == "SI":
+                    return ("flop", inst, pin)
+                elif re.match(r"(BUF|INV|HB)", master.getName()):
+                    for out in inst.getITerms():
+                        if out.isOutputSignal():
+                            frontier.append(out.getNet())
+        return (None, None, None)
+
     for bterm in scan_ins:
         length = 0
         net = bterm.getNet()
-        seen = set()
         ended = None
-        while net is not None and net.getName() not in seen:
-            seen.add(net.getName())
-            ends = [b.getName() for b in net.getBTerms() if b.getIoType() == "OUTPUT"]
-            if ends:
-                ended = ends[0]
+        for _ in range(200000):
+            kind, inst, pin = chain_step(net)
+            if kind == "port":
+                ended = pin
                 break
-            nxt = None
-            for iterm in net.getITerms():
-                pin = iterm.getMTerm().getName()
-                inst = iterm.getInst()
-                if inst.getMaster().isBlock():
-                    found = re.fullmatch(r"scan_in\[(\d+)\]", pin)
-                    if found:
-                        out = inst.findITerm(f"scan_out[{found.group(1)}]")
-                        nxt = out.getNet() if out else None
-                        break
-                elif pin == "SI":
-                    length += 1
-                    out = inst.findITerm("QN") or inst.findITerm("Q")
-                    nxt = out.getNet() if out else None
-                    break
-            net = nxt
+            if kind == "flop":
+                length += 1
+                out = inst.findITerm("QN") or inst.findITerm("Q")
+                net = out.getNet() if out else None
+            elif kind == "block":
+                index = re.search(r"\d+", pin).group()
+                out = inst.findITerm(f"scan_out[{index}]")
+                net = out.getNet() if out else None
+            else:
+                break
         if ended and re.fullmatch(r"scan_out\[\d+\]", ended):
             chains.append((bterm.getName(), ended, length))
         else:

@@ -26,13 +26,45 @@ model = ["tb/macro/fakeregfile_128x64.sv"]
 name = "fdu_slice"
 lef = "build/fdu_slice/fdu_slice.lef"
 gds = "build/fdu_slice/9_final.gds"
-lib = { slow = "build/fdu_slice/fdu_slice_ss.lib", fast = "build/fdu_slice/fdu_slice_ff.lib" }
+lib = { slow = "build/fdu_slice/fdu_slice_ss.lib", typical = "build/fdu_slice/fdu_slice_tt.lib", fast = "build/fdu_slice/fdu_slice_ff.lib" }
+
+# The cluster spine's driver beside edge expansion drives the clock.
+[[timing.port]]
+name = "core_clk"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# In scan shift the registers behind the functional ports still shift on the
+# core clock, so those ports keep their functional budgets.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.91]
+output_ns = [0.0, 0.91]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 6.0
 
 # The phase input comes from a register of the cluster's clock divider that
 # sits beside the clock entry, so it arrives early in the core cycle.
 [[timing.port]]
 name = "clk_axi_phase"
-modes = ["func"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_L"
@@ -42,7 +74,6 @@ load_ff = 4.0
 # set_max_delay of the constraints, not a port budget.
 [[timing.port]]
 name = "rst_*"
-modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
@@ -54,6 +85,16 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Outside shift mode nothing drives the chains or samples them; a nominal
+# budget keeps every port constrained.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
