@@ -1,0 +1,71 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 27 ps setup uncertainty and 5% derate, in ps. Placement
+figures use estimated parasitics and an ideal clock. Area is the cell area
+without macros. A dash means the stage was not reached, so the figure does
+not exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 8 8 8 8 8 10 16
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+     - Commit
+   * - trial_synthesis
+     - slice
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,260
+     - c26e593
+   * - slice_placement
+     - slice
+     - detailed placement
+     - +14.2
+     - 0
+     - 
+     - 
+     - 
+     - 2,310
+     - c26e593
+   * - trial_synthesis
+     - top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 63,156
+     - a445a1c
+   * - top_placement
+     - top
+     - detailed placement
+     - -25.6
+     - -203
+     - 
+     - 
+     - 
+     - 12,150
+     - a445a1c
+
+Records
+-------
+
+- Trial synthesis and the sizing parameter (trial_synthesis)
+- Throughput model (model_throughput)
+- Slice and top placement (placement)
+- Floorplan check seen to fail (floorplan_check)
