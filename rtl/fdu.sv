@@ -253,7 +253,6 @@ module fdu
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .beat_valid      (beat_valid),
-    .beat_id         (beat_id),
     .beat_duplicate  (beat_duplicate),
     .beat_row        (beat_row),
     .ret_valid       (ret_valid),
