@@ -85,6 +85,14 @@ module fdu_compactor
   always_ff @(posedge core_clk) begin
     if (main_free & (skid_valid | retire)) begin
       main_id <= skid_valid ? skid_id : packed_id;
+    end
+  end
+
+  // The count is a control output, so it is defined from reset on.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      main_count <= '0;
+    end else if (main_free & (skid_valid | retire)) begin
       main_count <= skid_valid ? skid_count : count;
     end
   end
