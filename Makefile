@@ -118,4 +118,10 @@ top_floorplan_check: $(TOP)/placed.def
 
 ci: bench place early equiv floorplan_check
 
+# Scan shift through every chain of both levels, and the four-state reset run
+include tools/sim.mk
+.PHONY: scan_shift four_state
+scan_shift: slice_scan_shift $(if $(TOP),top_scan_shift)
+four_state: four_state_rtl slice_four_state $(if $(TOP),top_four_state)
+
 FORCE:

@@ -69,3 +69,4 @@ Records
 - Throughput model (model_throughput)
 - Slice and top placement (placement)
 - Floorplan check seen to fail (floorplan_check)
+- Scan shift and four-state reset runs (scan_and_reset_simulation)
