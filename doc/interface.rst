@@ -325,8 +325,10 @@ Scan
 With ``scan_en`` high every register but the synchronizer stages shifts, and
 every clock gate is held open. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``. The scan flops have an inverting output, so a chain may
-invert its data; the layout's chain report gives each chain's length and
-polarity. In the RTL ``scan_out`` is 0.
+invert its data. Each chain's length and polarity are traced from the final
+netlist by the scan-shift simulation, which shifts a pattern through every
+chain. At the planned size a slice chain holds 406 or 407 flops and a top
+chain 2,793 or 2,794 (four slice chains and the top's share). In the RTL ``scan_out`` is 0.
 
 Slice partition
 ---------------
