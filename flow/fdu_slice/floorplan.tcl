@@ -44,11 +44,23 @@ set tile_count [dict size $tiles]
 set tile_rows [expr {($tile_count + 1) / 2}]
 
 # Outline
-# The macro columns fix the height, rounded up to whole rows, and the band takes
-# what is left below the macros, which stand flush with the north edge. The
-# channels then take the width that brings the start to the target utilization.
+# The macro columns fix the height and the band takes what is left below the
+# macros, which stand flush with the north edge. The channels then take the
+# width that brings the start to the target utilization.
+# The height is rounded up to a step of whole rows that is also a whole number
+# of pin layer tracks (2.16 um for 0.27 um rows and a 0.048 um M4 pitch). The
+# macro height is itself a whole number of tracks, so every macro pin then lies
+# on a track, which the router needs to reach it.
 set stack_height [expr {2 * $tile_rows * $macro_height}]
-set core_height [expr {ceil(($::env(BAND_HEIGHT) + $stack_height) / $row_height - 1e-6) * $row_height}]
+set row_nm [expr {round($row_height * 1000)}]
+set pitch_nm [expr {round($::env(MACRO_PIN_PITCH) * 1000)}]
+set a $row_nm
+set b $pitch_nm
+while {$b} {
+  lassign [list $b [expr {$a % $b}]] a b
+}
+set height_step [expr {$row_nm * $pitch_nm / $a / 1000.0}]
+set core_height [expr {ceil(($::env(BAND_HEIGHT) + $stack_height) / $height_step - 1e-6) * $height_step}]
 set band_height [expr {$core_height - $stack_height}]
 
 # End caps take two sites of each row piece: one piece a row in the band and
@@ -90,6 +102,34 @@ dict for {subtable members} $tiles {
   }
 }
 
+# Via keep-out at the macro pins
+# The macros' M4 supply bars end 24 nm behind their signal pins, so a via that
+# comes down onto a pin leaves its M4 enclosure too close to a bar end. A
+# blockage on the cut layer above the pins, from one pin width outside the edge
+# to MACRO_VIA_KEEPOUT inside it, makes the router leave every pin on M4.
+set pin_layer [[[ord::get_db] getTech] findLayer $::env(MACRO_PIN_LAYER)]
+set cut_layer [$pin_layer getUpperLayer]
+set depth [expr {round($::env(MACRO_VIA_KEEPOUT) * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set low 1e30
+  set high -1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set low [expr {min($low, [[$iterm getBBox] xMin])}]
+    set high [expr {max($high, [[$iterm getBBox] xMax])}]
+  }
+  set width [expr {$high - $low}]
+  if {$low - [$box xMin] < [$box xMax] - $high} {
+    set strip [list [expr {[$box xMin] - $width}] [expr {[$box xMin] + $depth}]]
+  } else {
+    set strip [list [expr {[$box xMax] - $depth}] [expr {[$box xMax] + $width}]]
+  }
+  odb::dbObstruction_create $block $cut_layer [lindex $strip 0] [$box yMin] [lindex $strip 1] [$box yMax]
+}
+
 # Rows, taps and end caps
 # The halo keeps the channel rows off the macro pins and leaves every row piece
 # beside a macro wider and taller than 14 um, so that each gets its taps.
@@ -110,7 +150,14 @@ set centre [format "bottom:%.3f-%.3f" [expr {$middle - 8}] [expr {$middle + 8}]]
 set_io_pin_constraint -pin_names [get_ports {req_*}] -region $west
 set_io_pin_constraint -pin_names [get_ports {ret_*}] -region $east
 set_io_pin_constraint -pin_names [get_ports {rst_n ctl_* evt_* scan_*}] -region $centre
-place_pins -hor_layers M4 -ver_layers $::env(PIN_LAYER) -min_distance 2 -min_distance_in_tracks
+# Each M5 strap pair of the grid (0.312 um with its spacing, as pdn.tcl draws
+# it) comes down onto the rail at the die edge, and the via pads there reach
+# the pin layer, so the pair and 0.3 um on each side stay free of pins.
+set excludes {}
+for {set x [expr {$::env(PDN_M5_PITCH) / 4}]} {$x < $core_width} {set x [expr {$x + $::env(PDN_M5_PITCH)}]} {
+  lappend excludes -exclude [format "bottom:%.3f-%.3f" [expr {$x - 0.3}] [expr {$x + 0.612}]]
+}
+place_pins -hor_layers M4 -ver_layers $::env(PIN_LAYER) -min_distance 2 -min_distance_in_tracks {*}$excludes
 
 # Start
 set placed_area $cell_area

@@ -10,13 +10,18 @@ set_voltage_domain -power VDD -ground VSS
 
 # Core grid
 # The M5 pitch leaves a VDD and a VSS strap over every macro column, and those
-# straps meet the macros' M4 supply pins through the macro grid below.
-set pitch $::env(PDN_PITCH)
+# straps meet the macros' M4 supply pins through the macro grid below. The
+# pitch also bounds how far a cell's current runs along the thin M1 and M2
+# rails to a via stack. At 5.4 um the row ends beside the macro halos lay 5 um
+# from a strap that reached their rails, and the drop was 1.1% against the
+# slice share of 0.5%.
+set m5_pitch $::env(PDN_M5_PITCH)
+set m6_pitch $::env(PDN_M6_PITCH)
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset [expr {$pitch / 4}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset [expr {$pitch / 4}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
