@@ -57,6 +57,7 @@ kit_libs = $(foreach vt,LVT SLVT,$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_2201
   $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
 LIBS_SS := $(call kit_libs,SS)
 LIBS_FF := $(call kit_libs,FF)
+LIBS_TT := $(call kit_libs,TT)
 
 # DFFHQx4 has no scan twin, the scan flops are put in by the flow, and the
 # other sequential cells have no place in a full-scan, rising-edge design.

@@ -116,7 +116,7 @@ slice_final: $(SLICE)/9_final.def $(SLICE)/9_final.gds $(SLICE)/reports/routed.p
 # Each view is written from the routed database in a session of its own with
 # one corner loaded, from the functional SDC without its driving cells, which
 # would count the spine's driver into every arc of the model.
-SLICE_VIEW_ENV = VIEW_STAGE=9_final VIEW_SPEF=$(SLICE)/9_final.spef VIEW_SDC=$(SLICE)/views.sdc
+SLICE_VIEW_ENV = LIBS_TT='$(LIBS_TT) $(MACRO_LIB)' VIEW_STAGE=9_final VIEW_SPEF=$(SLICE)/9_final.spef VIEW_SDC=$(SLICE)/views.sdc
 
 $(SLICE)/views.sdc: constraints/fdu_slice_func.sdc
 	grep -v set_driving_cell $< > $@
@@ -129,7 +129,7 @@ $(SLICE)/fdu_slice_%.lib: $(SLICE)/9_final.odb $(SLICE)/views.sdc flow/common/vi
 	@echo "fdu_slice: timing model $*"
 	@env $(fdu_slice_ENV) $(SLICE_VIEW_ENV) VIEW=$* $(PNR) flow/common/views.tcl > $(SLICE)/logs/view_$*.log 2>&1
 
-slice_views: $(SLICE)/fdu_slice.lef $(SLICE)/fdu_slice_ss.lib $(SLICE)/fdu_slice_ff.lib
+slice_views: $(SLICE)/fdu_slice.lef $(SLICE)/fdu_slice_ss.lib $(SLICE)/fdu_slice_tt.lib $(SLICE)/fdu_slice_ff.lib
 
 # Early sign-off on the placed slice
 slice_early: $(SLICE)/placed.def
