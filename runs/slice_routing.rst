@@ -3,7 +3,7 @@ Slice from placement to GDS
 
 The slice was taken through the clock tree, global and detailed routing,
 fill, extraction and GDS, and its views were written again from the routed
-database (commit 1ad5bf4 and the flow before it). Figures in ps at SS unless
+database (commit 2a1a3da). Figures in ps at SS unless
 noted; hold is at FF.
 
 .. list-table::
