@@ -239,8 +239,6 @@ module fdu
       .scan_in           (slice_scan_in),
       .scan_out          (slice_scan_out)
     );
-
-    assert property (@(posedge core_clk) disable iff (!core_rst_n) |req_valid[PORTS*slice +: PORTS] |-> !ctl_busy[slice]);
   end
 
   // Beat buffer

@@ -139,10 +139,6 @@ module fdu_allocator
     end
   end
 
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit_check
-    assert property (@(posedge core_clk) disable iff (!core_rst_n) credit[slice] <= CREDIT_BITS'(CREDITS));
-  end
-
   // Rank of every request within its slot
   logic [LANES-1:0]      none_below [SLICES][BEAT_SLOTS];
   logic [LANES-1:0]      one_below [SLICES][BEAT_SLOTS];

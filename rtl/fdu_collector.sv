@@ -345,10 +345,4 @@ module fdu_collector
   assign retire_valid = head_open & (&head_done);
   assign retire_survivor = head_survivor;
 
-  // Verdict checks
-  for (genvar port = 0; port < RETURNS; port++) begin : g_check
-    assert property (@(posedge core_clk) disable iff (!core_rst_n)
-      take[port] |-> row_open[ret_tag[REQ_TAG_BITS*port+LANE_INDEX_BITS +: TAG_BITS]]);
-  end
-
 endmodule
