@@ -464,13 +464,19 @@ global-route congestion map of the first trial placement.
 Slice
 ~~~~~
 
-A slice is about 84 x 150 um. Its macros form four sub-table tiles. A tile
-has two macro rows of a mirrored pair, MY on the left and R0 on the right,
-whose pins face a shared logic channel of about 23 um that holds the
-sub-table's logic. The tiles stand two by two, and a band along the spine
-edge holds the input FIFO, the return queues and the ports. Macros sit on the
-manufacturing grid, flush with the core edge where they touch it, and their
-halos keep tap rows at least 14 um tall.
+The slice is 70.956 x 151.200 um. Its macros form four sub-table tiles. A
+tile has two macro rows of a mirrored pair, MY on the left and R0 on the
+right, whose pins face a shared logic channel that holds the sub-table's
+logic. The tiles stand two by two, flush with the north, west and east core
+edges, and a band along the spine edge holds the input FIFO, the return
+queues and the ports. Macros sit on the manufacturing grid, and their halos
+keep tap rows at least 14 um tall.
+
+The height is the macro stack (four macros of 33.6 um) and the band, rounded
+up to a multiple of 2.16 um, where the rows and the M4 tracks line up, so
+that every macro pin lies on an M4 track. The width then follows from
+synthesis: it is the one at which macros, taps and cells, with every flop
+counted at the size of its scan twin, fill 62% of the core.
 
 .. list-table::
    :header-rows: 1
@@ -482,36 +488,28 @@ halos keep tap rows at least 14 um tall.
    * - Macro (8.36 x 33.6 um)
      - 281 um2
      -
-   * - Tile (8.36 + 23 + 8.36 by 2 x 33.6)
-     - 39.7 x 67.2 um
-     - Four per slice
-   * - Tiles two by two
-     - 79.4 x 134.4 um
-     - About 15 um left for the band along the spine
-   * - Slice outline
-     - 12,600 um2
-     -
    * - Sixteen macros
      - 4,494 um2
-     - 36% of the outline
-   * - Macros and cells at 62%
-     - 7,812 um2
-     -
-   * - Left for standard cells
-     - 3,318 um2
-     -
-   * - About 2,500 scan flops (SDFHx1, 0.365 um2)
-     - 910 um2
-     - Flop count to be measured
-   * - Left for about 29,500 other cells
-     - 2,400 um2
-     - 0.08 um2 a cell on average
+     - 42% of the core
+   * - Cells after synthesis, flops as scan flops
+     - 2,130 um2
+     - 13,637 cells, 3,242 flops
+   * - Core at 62%
+     - 10,730 um2
+     - 70.956 x 151.200 um
+   * - Logic channel of a tile
+     - 19.0 um
+     - 70.956 less four macros of 8.36, halved
+   * - Band along the spine edge
+     - 16.8 um
+     - 151.200 less 134.4
+   * - Placed, routed
+     - 64.2%
+     - with about 1,000 hold buffers and the tree
 
-The other cells include the hold buffers on the 2,304 macro input pins (144
-on each macro). Write data, masks and write addresses are shared nets across
-the four macros of a sub-table, so one buffer can serve four pins. The cell
-count comes from trial synthesis, and the outline is derived again from it
-at 62%.
+The hold buffers sit mostly on the 2,304 macro input pins (144 on each
+macro). Write data, masks and write addresses are shared nets across the four
+macros of a sub-table, so one buffer can serve four pins.
 
 Timing budgets
 --------------
