@@ -117,6 +117,19 @@ slice_floorplan_check: $(SLICE)/placed.def
 top_floorplan_check: $(TOP)/placed.def
 	$(call floorplan_check,fdu,$(TOP)/placed.def,flow/top.mk,$(MACRO_LEFS) $(SLICE_LEF))
 
+# Routed levels against the landing rules: slack at both corners, router
+# violations, legal placement, joined supplies and routed nets
+.PHONY: flow_check
+$(SLICE)/reports/route_check.txt: $(SLICE)/9_final.odb flow/common/route_check.tcl
+	env $(fdu_slice_ENV) $(PNR) flow/common/route_check.tcl > $(SLICE)/logs/route_check.log 2>&1
+$(TOP)/reports/route_check.txt: $(TOP)/9_final.odb flow/common/route_check.tcl
+	env $(fdu_ENV) $(PNR) flow/common/route_check.tcl > $(TOP)/logs/route_check.log 2>&1
+flow_check: $(SLICE)/reports/route_check.txt $(TOP)/reports/route_check.txt
+	status=0; \
+	$(PYTHON) scripts/check_flow_results.py fdu_slice $(SLICE) signoff/pending || status=1; \
+	$(PYTHON) scripts/check_flow_results.py fdu $(TOP) signoff/pending || status=1; \
+	exit $$status
+
 ci: bench place early equiv floorplan_check
 
 # Scan shift through every chain of both levels, and the four-state reset run
