@@ -59,7 +59,7 @@ equiv: slice_equiv
 
 # Top, with every slice a box compared at its pins
 ifneq ($(TOP),)
-TOP_EQUIV_STAGE ?= 5_3_dpl
+TOP_EQUIV_STAGE ?= 9_final
 TOP_EQUIV_NETLIST ?= $(TOP)/$(TOP_EQUIV_STAGE).v
 TOP_EQUIV_PASS = $(TOP)/equiv_$(basename $(notdir $(TOP_EQUIV_NETLIST))).pass
 
