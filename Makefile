@@ -130,12 +130,23 @@ flow_check: $(SLICE)/reports/route_check.txt $(TOP)/reports/route_check.txt
 	$(PYTHON) scripts/check_flow_results.py fdu $(TOP) signoff/pending || status=1; \
 	exit $$status
 
-ci: bench place early equiv floorplan_check
+# The landing checks. The function checks run beside the flow, since they
+# share nothing with it.
+ci:
+	$(MAKE) bench > $(BUILD_ROOT)/ci_bench.log 2>&1 & bench=$$!; \
+	status=0; \
+	$(MAKE) place early floorplan_check slice_final top_final equiv flow_check || status=1; \
+	wait $$bench || { tail -20 $(BUILD_ROOT)/ci_bench.log; status=1; }; \
+	grep -E '^(PASS|FAIL|SIGNOFF)' $(BUILD_ROOT)/ci_bench.log; \
+	exit $$status
 
 # Scan shift through every chain of both levels, and the four-state reset run
 include tools/sim.mk
 .PHONY: scan_shift four_state
 scan_shift: slice_scan_shift $(if $(TOP),top_scan_shift)
 four_state: four_state_rtl slice_four_state $(if $(TOP),top_four_state)
+
+# Our own checks of the targets that sign-off does not measure, and make signoff
+include flow/checks.mk
 
 FORCE:

@@ -1,0 +1,179 @@
+Flat timing and the checks of our own
+=====================================
+
+The first routed top was timed flat with the routed slice in all eight
+instances (``make flat_timing clock_check vt_check``). Each mode and corner
+runs in its own OpenSTA session of about three minutes at four threads. The
+slice is ``build/fdu_slice/9_final`` with its own SPEF read once for each
+instance. Figures are in ps.
+
+Nets named after their cells
+----------------------------
+
+On the first top database the flat sessions failed before any slack was
+judged::
+
+   FAIL flat_timing func SS: 711 drivers with only part of their parasitics, such as clk_h0_171/Y
+
+The trunk, H-tree, tap and scan-enable buffers drove nets that carried the
+buffer's own name. OpenSTA reads a SPEF node ``NAME:N`` as pin ``N`` of
+instance ``NAME`` whenever such an instance exists, so it dropped the inner
+nodes of exactly those nets (warning 1652) and timed the clock trunk with
+little of its wire. We renamed the 711 cells in a scratch copy of the
+netlist and SPEF to see what that hid:
+
+.. list-table:: func mode at SS, first top database
+   :header-rows: 1
+
+   * - Parasitics
+     - Setup WNS
+     - Hold WNS
+     - Insertion
+     - Skew
+   * - as read, 711 nets partial
+     - 52.7
+     - -8.9
+     - 449.7
+     - 98.3
+   * - cells renamed in a copy
+     - 52.7
+     - +17.6
+     - 598.8
+     - 79.9
+
+The insertion delay was 149 ps short as read. The top's clock and scan
+scripts now name every new net apart from its cell, and the next top
+database had none of these nets.
+
+Gated registers in shift mode
+-----------------------------
+
+The shift constraints hold ``scan_en`` at 1, which reaches the SE pin of
+every clock gate. OpenSTA then passes no clock edge through the gate, and
+32,167 of the 44,705 register clock pins got no arrival. The flat session
+now moves the case value from the port to the SE pins of the scan flops, so
+the gates pass the clock and the flops still shift. Every register is then
+clocked in shift mode too, and a register without a clock fails both
+``flat_timing`` and ``clock_check``.
+
+Results
+-------
+
+Second routed top database, with its nets named apart, and the slice's
+``9_final``. Insertion is the latest late arrival at a register clock pin,
+counted from the ``core_clk`` port with the 5% derate. Skew is the spread of
+those arrivals over both levels. Macros are left out of both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+     - Insertion
+     - Skew
+   * - func, SS
+     - +52.7
+     - 0
+     - +17.8
+     - 0
+     - 599.2
+     - 81.1
+   * - func, FF
+     - +281.2
+     - 0
+     - +0.1
+     - 0
+     - 380.0
+     - 65.0
+   * - shift, SS
+     - +156.4
+     - 0
+     - +20.5
+     - 0
+     - 599.2
+     - 81.1
+   * - shift, FF
+     - +290.4
+     - 0
+     - +0.1
+     - 0
+     - 380.0
+     - 65.0
+
+All pass. Note the hold margin of 0.1 ps at FF (inside the allocator) and
+the 51 ps left under the insertion limit of 650. The constraints set no
+clock-path slew limit, so clock slew is not judged.
+
+.. list-table:: SLVT share
+   :header-rows: 1
+
+   * - Netlist
+     - SLVT cells
+     - Cells
+     - Share
+   * - slice
+     - 403
+     - 16,214
+     - 2.5%
+   * - top's own cells
+     - 14,121
+     - 129,321
+     - 10.9%
+   * - whole design
+     - 17,345
+     - 259,033
+     - 6.7%
+
+Fill, tap and decap cells and the macros are not counted.
+
+The IR split was not judged, because the top has no whole sign-off run yet.
+The slice's last whole run read 0.358% against its share of 0.5%.
+
+Seen to fail
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``flat_timing``
+     - a top stage without a netlist (``TOP_FLAT_STAGE=8_drt``)
+     - ``FAIL flat_timing func_SS: build/fdu/8_drt.v is missing``
+   * - ``flat_timing``
+     - a session's figures cut off after five lines
+     - ``FAIL ... the session ended early``
+   * - ``flat_timing``
+     - first top database
+     - partial parasitics, and hold at -8.9 (SS) and -8.2 (FF)
+   * - ``clock_check``
+     - an added ``set_max_transition -clock_path 20``
+     - ``43879 of 59,565 clock pins over the limit of 20 ps``, worst 157.9
+       at ``clkbuf_gate17589/A``; at 200 ps it passed
+   * - ``clock_check``
+     - shift mode before the scan-enable change
+     - 32,167 registers without a clock
+   * - ``vt_check``
+     - slice netlist with every second LVT cell swapped to SLVT
+     - ``FAIL vt_check fdu_slice ...: SLVT 51.2%``, while the whole design
+       read 31.2% and passed
+   * - ``vt_check``
+     - a netlist with a statement it can't read
+     - ``FAIL vt_check: ... can't read the statement 'garbage'``
+   * - ``ir_split``
+     - no top report
+     - ``FAIL ir_split fdu: ... No such file or directory``, and the sum
+       not judged
+   * - ``ir_split``
+     - a hand-written top report of 2.6%, then one of 2.4% with the sum
+       limit at 2.5%
+     - ``FAIL ir_split fdu: 2.600% (limit 2.5%...)``, then
+       ``FAIL ir_split sum: 2.758% (limit 2.5%)``
+
+``make signoff SIGNOFF_STEPS="vt_check ir_split"`` ran both steps, printed
+``PASS vt_check`` and ``FAIL ir_split`` in its summary and exited non-zero.
+The whole ``make signoff`` has not been run yet.
