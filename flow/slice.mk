@@ -116,12 +116,12 @@ slice_final: $(SLICE)/9_final.def $(SLICE)/9_final.gds $(SLICE)/reports/routed.p
 # Each view is written from the routed database in a session of its own with
 # one corner loaded, from the functional SDC without its driving cells, which
 # would count the spine's driver into every arc of the model.
-SLICE_VIEW_ENV = LIBS_TT='$(LIBS_TT) $(MACRO_LIB)' VIEW_STAGE=9_final VIEW_SPEF=$(SLICE)/9_final.spef VIEW_SDC=$(SLICE)/views.sdc
+SLICE_VIEW_ENV = ABSTRACT_HOOK=$(ROOT)/tools/abstract.tcl LIBS_TT='$(LIBS_TT) $(MACRO_LIB)' VIEW_STAGE=9_final VIEW_SPEF=$(SLICE)/9_final.spef VIEW_SDC=$(SLICE)/views.sdc
 
 $(SLICE)/views.sdc: constraints/fdu_slice_func.sdc
 	grep -v set_driving_cell $< > $@
 
-$(SLICE)/fdu_slice.lef: $(SLICE)/9_final.odb flow/common/views.tcl
+$(SLICE)/fdu_slice.lef: $(SLICE)/9_final.odb flow/common/views.tcl tools/abstract.tcl
 	@echo "fdu_slice: abstract"
 	@env $(fdu_slice_ENV) $(SLICE_VIEW_ENV) VIEW=lef $(PNR) flow/common/views.tcl > $(SLICE)/logs/view_lef.log 2>&1
 

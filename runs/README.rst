@@ -61,6 +61,16 @@ not exist.
      - 
      - 12,150
      - a445a1c
+   * - top_routing
+     - top
+     - final, extracted
+     - +102.5
+     - 0
+     - +0.3
+     - 13,805
+     - 0
+     - 16,910
+     - 
 
 Records
 -------
@@ -68,5 +78,6 @@ Records
 - Trial synthesis and the sizing parameter (trial_synthesis)
 - Throughput model (model_throughput)
 - Slice and top placement (placement)
+- Top from placement to GDS (top_routing)
 - Floorplan check seen to fail (floorplan_check)
 - Scan shift and four-state reset runs (scan_and_reset_simulation)

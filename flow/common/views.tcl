@@ -7,7 +7,8 @@ set view $::env(VIEW)
 if {$view eq "lef"} {
   read_kit
   read_db $build/$stage.odb
-  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  source $::env(ABSTRACT_HOOK)
+  write_partition_abstract $build/$level.lef
   exit
 }
 

@@ -155,7 +155,8 @@ proc buffer_level {loads level} {
     set group [lrange $walk $first [expr {$first + $fanout - 1}]]
     set name scan_en_l${level}_[llength $inputs]
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    # A netlist may not give a cell and a net one name.
+    set output [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $output
     set sum_x 0
     set sum_y 0
