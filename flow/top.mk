@@ -33,9 +33,10 @@ TOP_FLOORPLAN = CLOCK_STRIP=12 CHANNEL_WIDTH=12 SPINE_HEIGHT=50 SPINE_UTILIZATIO
 
 # Power grid: M7 strap pitch, M8 and M9 mesh pitch and width, bump pitch and
 # size, the supply of the typical corner at which the drop is judged, and each
-# slice's power for the drop estimate (16 macros at 1.2 mW and its cells)
+# slice's power for the drop estimate (the 124.4 mW that the slice's own
+# sign-off run measures: 16 macros at 1.2 mW and its cells)
 TOP_PDN = PDN_M7_PITCH=5.4 PDN_MESH_PITCH=10.8 PDN_MESH_WIDTH=1.6 FEED_PITCH=50 FEED_SIZE=16 SUPPLY_VOLTS=0.7 \
-  SLICE_POWER_MW=35
+  SLICE_POWER_MW=125
 
 # Scan and spares
 TOP_SCAN = SCAN_EXCLUDE='*u_*_sync.*' SPARE_TIE=TIELOx1_ASAP7_75t_L SPARE_CLOCK=core_clk \
@@ -120,9 +121,9 @@ SLICE_GDS := $(SLICE_VIEWS)/9_final.gds
 TOP_GDS_ENV = TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS) $(SLICE_LEF)' \
   KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_ALLOW_EMPTY='fakeregfile_.*' \
   CELL_GDS='$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds' \
-  BLOCK_GDS='$(wildcard $(SLICE_GDS))' GDS_ABSTRACT=fdu_slice
+  BLOCK_GDS='$(SLICE_GDS)' GDS_ABSTRACT=fdu_slice
 
-$(TOP)/9_final.gds: $(TOP)/9_final.def flow/common/stream_gds.py $(wildcard $(SLICE_GDS))
+$(TOP)/9_final.gds: $(TOP)/9_final.def flow/common/stream_gds.py $(SLICE_GDS)
 	@echo "fdu: GDS"
 	@env $(TOP_GDS_ENV) $(KLAYOUT_PYTHON) flow/common/stream_gds.py $< $@ > $(TOP)/logs/gds.log 2>&1 || \
 	  { tail -5 $(TOP)/logs/gds.log; exit 1; }

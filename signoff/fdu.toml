@@ -1,4 +1,4 @@
-include = "signoff/fdu.limits.toml"
+include = ["signoff/fdu.limits.toml", "signoff/fdu_power.toml"]
 name = "fdu-$rev"
 design = "designs/fdu.json"
 
@@ -109,3 +109,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
+
+# The feed points are written by the flow's grid stage and kept here.
+[[rebuilt]]
+committed = "signoff/fdu_power.toml"
+built = "build/fdu/reports/power_sources.toml"
