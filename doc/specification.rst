@@ -387,12 +387,12 @@ Floorplan
 Die
 ~~~
 
-The die is about 384 x 350 um. The eight slices stand in two rows of four
+The die is 331.884 x 397.980 um. The eight slices stand in two rows of four
 with plain 12 um channels between neighbours. The north row is placed R0 and
 the south row MX, so every slice's pin edge faces the spine, a horizontal
-band 50 um high through the middle of the die that holds all of the top's
-logic. A strip 12 um wide along the west edge carries the clock trunk from
-the southwest corner to the spine.
+band through the middle of the die that holds all of the top's logic. A
+strip 12 um wide along the west edge carries the clock trunk from the
+southwest corner to the spine.
 
 .. list-table::
    :header-rows: 1
@@ -400,10 +400,18 @@ the southwest corner to the spine.
 
    * - Dimension
      - Derivation
-   * - Width 384 um
-     - West strip 12 + four slices of 84 + three channels of 12
-   * - Height 350 um
-     - Two slices of 150 + spine of 50
+   * - Width 331.884 um
+     - West strip 12.096 + four slices of 70.956 + three channels of 11.988
+   * - Height 397.980 um
+     - Two slices of 151.200 + spine of 95.580
+   * - Spine 95.580 um
+     - The top's cell area (13,748 um2 after synthesis) at a 45% start
+
+The plan had a 50 um spine, set by its wires. At a 60% start (58 um) and
+then 72 um, global routing overflowed by tens of thousands of tracks at the
+allocator and the collector, where the crossbars fan in and out, so the
+spine is now set by its cells at a 45% start with routability-driven
+placement. The slices and the channels keep their sizes.
 
 The allocator and ingress sit at the west end of the spine and the
 collector, compactor and egress at the east end. Control and the AXI4-Lite
