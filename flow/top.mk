@@ -10,6 +10,7 @@ SLICE_VIEWS ?= $(SLICE)
 SLICE_LEF := $(SLICE_VIEWS)/fdu_slice.lef
 SLICE_LIB_SS := $(SLICE_VIEWS)/fdu_slice_ss.lib
 SLICE_LIB_FF := $(SLICE_VIEWS)/fdu_slice_ff.lib
+SLICE_LIB_TT := $(SLICE_VIEWS)/fdu_slice_tt.lib
 
 .PHONY: top_synth top_place top_cts top_grt top_drt top_final top_early top_run
 
@@ -158,7 +159,8 @@ top_drt: $(TOP)/8_drt.odb
 top_final: $(TOP)/9_final.def $(TOP)/9_final.gds $(TOP)/reports/routed.png $(TOP)/reports/clock_9_final.txt
 
 # Early sign-off on the placed top
-top_early: $(TOP)/placed.def
+# Sign-off reads the slice's typical view too.
+top_early: $(TOP)/placed.def $(SLICE_LIB_TT)
 	$(SIGNOFF) run signoff/fdu.toml --early $(TOP)/placed.def --out $(BUILD_ROOT)/signoff_early_top
 early: top_early
 
