@@ -70,7 +70,27 @@ not exist.
      - 13,805
      - 0
      - 16,910
+     - f37bc75
+   * - slice_routing
+     - slice
+     - final, extracted
+     - +48.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 2,396
+     - 2a1a3da
+   * - top_ir_mesh
+     - top
+     - detailed route
+     - +85.9
+     - 0
+     - +7.4
      - 
+     - 267
+     - 
+     - f37bc75, mesh overridden
 
 Records
 -------
@@ -78,6 +98,10 @@ Records
 - Trial synthesis and the sizing parameter (trial_synthesis)
 - Throughput model (model_throughput)
 - Slice and top placement (placement)
+- Slice from placement to GDS (slice_routing)
 - Top from placement to GDS (top_routing)
+- A denser top mesh for the static drop (top_ir_mesh)
+- Flat timing and the checks of our own (own_checks)
+- Review cases S1 and S2 against faulty designs (review_cases)
 - Floorplan check seen to fail (floorplan_check)
 - Scan shift and four-state reset runs (scan_and_reset_simulation)
