@@ -99,6 +99,7 @@ Records
 - Throughput model (model_throughput)
 - Slice and top placement (placement)
 - Slice from placement to GDS (slice_routing)
+- Whole sign-off run on the slice (signoff_slice)
 - Top from placement to GDS (top_routing)
 - A denser top mesh for the static drop (top_ir_mesh)
 - Flat timing and the checks of our own (own_checks)
