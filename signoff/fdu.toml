@@ -98,6 +98,46 @@ output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
+# Bits 31:29 of every egress lane are zero by the interface.
+[[allow]]
+what = "constant_output"
+names = [
+  "out_id[29]", "out_id[30]", "out_id[31]", "out_id[61]", "out_id[62]", "out_id[63]",
+  "out_id[93]", "out_id[94]", "out_id[95]", "out_id[125]", "out_id[126]", "out_id[127]",
+  "out_id[157]", "out_id[158]", "out_id[159]", "out_id[189]", "out_id[190]", "out_id[191]",
+  "out_id[221]", "out_id[222]", "out_id[223]", "out_id[253]", "out_id[254]", "out_id[255]",
+  "out_id[285]", "out_id[286]", "out_id[287]", "out_id[317]", "out_id[318]", "out_id[319]",
+  "out_id[349]", "out_id[350]", "out_id[351]", "out_id[381]", "out_id[382]", "out_id[383]",
+  "out_id[413]", "out_id[414]", "out_id[415]", "out_id[445]", "out_id[446]", "out_id[447]",
+  "out_id[477]", "out_id[478]", "out_id[479]", "out_id[509]", "out_id[510]", "out_id[511]"
+]
+reason = "the interface drives bits 31:29 of every egress lane as zero"
+
+# The interface ignores bits 31:29 of every ingress lane, the AXI4-Lite
+# protection and the two low address bits, and the register map has no
+# writable bit above bit 1, so those write data bits and strobes 3:1 are
+# never read.
+[[allow]]
+what = "unread_input"
+names = [
+  "in_id[29]", "in_id[30]", "in_id[31]", "in_id[61]", "in_id[62]", "in_id[63]",
+  "in_id[93]", "in_id[94]", "in_id[95]", "in_id[125]", "in_id[126]", "in_id[127]",
+  "in_id[157]", "in_id[158]", "in_id[159]", "in_id[189]", "in_id[190]", "in_id[191]",
+  "in_id[221]", "in_id[222]", "in_id[223]", "in_id[253]", "in_id[254]", "in_id[255]",
+  "in_id[285]", "in_id[286]", "in_id[287]", "in_id[317]", "in_id[318]", "in_id[319]",
+  "in_id[349]", "in_id[350]", "in_id[351]", "in_id[381]", "in_id[382]", "in_id[383]",
+  "in_id[413]", "in_id[414]", "in_id[415]", "in_id[445]", "in_id[446]", "in_id[447]",
+  "in_id[477]", "in_id[478]", "in_id[479]", "in_id[509]", "in_id[510]", "in_id[511]",
+  "axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot",
+  "axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]",
+  "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]",
+  "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]",
+  "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]",
+  "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+  "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"
+]
+reason = "ignored by the interface: lane bits 31:29, AXI4-Lite protection and address bits 1:0, write data above bit 1 and strobes 3:1, which no register uses"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n"]
