@@ -59,7 +59,9 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi",
       "+test=backpressure",
-      "+test=phase"
+      "+test=phase",
+      "+test=eviction",
+      "+test=contention"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,7 +44,9 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=eviction",
+      "+test=contention"
     ]
   },
   "spec": "doc/specification.rst",

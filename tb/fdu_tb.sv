@@ -1619,6 +1619,281 @@ module fdu_tb;
     end
   endtask
 
+  // Sub-table traffic for the eviction run, sent sixteen lanes to a beat with
+  // the sub-tables interleaved, so each sub-table sees its own order back to back
+  bit [ID_BITS-1:0] table_sequence [TABLE_COUNT][$];
+  int table_order [TABLE_COUNT];
+
+  function automatic bit [ID_BITS-1:0] fresh_id(int table_index, int base);
+    return id_for(table_index / SUBTABLES, table_index % SUBTABLES, base);
+  endfunction
+
+  function automatic void queue_fresh(int table_index, int base, int count);
+    for (int index = 0; index < count; index++) table_sequence[table_index].push_back(fresh_id(table_index, base));
+  endfunction
+
+  function automatic bit [SLOT_BITS-1:0] model_slot(int table_index, int base, int offset);
+    return model.hypotheses[table_index][0].slot[(2 * base + offset) % SLOTS];
+  endfunction
+
+  task automatic send_sequences();
+    bit more = 1;
+    while (more) begin
+      more = 0;
+      foreach (table_order[index]) begin
+        int table_index = table_order[index];
+        bit [ID_BITS-1:0] ids [LANES];
+        if (table_sequence[table_index].size() == 0) continue;
+        // Copies of lane 0 fill the last beat, since a duplicate reaches no table
+        for (int lane = 0; lane < LANES; lane++) begin
+          ids[lane] = (table_sequence[table_index].size() > 0) ? table_sequence[table_index].pop_front() : ids[0];
+        end
+        send(beat_from(ids));
+        more = 1;
+      end
+    end
+  endtask
+
+  // In window w of each sub-table the oldest slot ends up at position k = w % 8,
+  // one to three epochs old. Slots 0 to k are filled in the first epoch and the
+  // rest in the second, then misses evict slots 0 to k-1. The next miss must
+  // take slot k, and a hit on another slot of the window follows it at once.
+  localparam int AGED_WINDOWS = 3 * WINDOW_SLOTS;
+
+  task automatic aged_windows();
+    bit [1:0] epoch = 2'($urandom);
+    int first_base [TABLE_COUNT];
+    foreach (first_base[table_index]) first_base[table_index] = $urandom_range(511);
+
+    for (int step = 0; step < 4; step++) begin
+      drain();
+      write_epoch(epoch + 2'(step));
+      foreach (table_order[index]) begin
+        int table_index = table_order[index];
+        for (int window = 0; window < AGED_WINDOWS; window++) begin
+          int position = window % WINDOW_SLOTS;
+          int age = 1 + window / WINDOW_SLOTS;
+          int base = first_base[table_index] + 4 * window;
+          if (step == 0) queue_fresh(table_index, base, position + 1);
+          if (step == 1) queue_fresh(table_index, base, WINDOW_SLOTS - 1 - position + (age == 1 ? position : 0));
+          if (step == 2 && age > 1) queue_fresh(table_index, base, position);
+        end
+      end
+      send_sequences();
+      if (step == 0) continue;
+
+      drain();
+      foreach (table_order[index]) begin
+        int table_index = table_order[index];
+        for (int window = 0; window < AGED_WINDOWS; window++) begin
+          int position = window % WINDOW_SLOTS;
+          int base = first_base[table_index] + 4 * window;
+          int other = (position + WINDOW_SLOTS - 2 * step) % WINDOW_SLOTS;
+          bit [ID_BITS-1:0] again [$];
+          if (1 + window / WINDOW_SLOTS != step) continue;
+          for (int offset = 0; offset < WINDOW_SLOTS; offset++) begin
+            bit [SLOT_BITS-1:0] value = model_slot(table_index, base, offset);
+            if (!value[SLOT_VALID]) bench_error($sformatf("model window %0d of table %0d not full", window, table_index));
+            if (offset != other) again.push_back(value[ID_BITS-1:0]);
+          end
+          again.shuffle();
+          queue_fresh(table_index, base, 1);
+          table_sequence[table_index].push_back(model_slot(table_index, base, other));
+          foreach (again[position_index]) table_sequence[table_index].push_back(again[position_index]);
+        end
+      end
+      send_sequences();
+    end
+  endtask
+
+  // A miss is followed at once by a hit in a full window W at pair distance d
+  // (the miss's base minus the hit's) from -3 to +3, for every hit slot j. For
+  // d other than 0 the miss lands in free pairs just outside W, so no forward
+  // belongs in W. For d = 0 the miss evicts the oldest slot of W, which is
+  // never the slot of the hit. Then misses into empty windows far away, the
+  // n-th landing in slot n, are each followed by a hit in slot j of W.
+  localparam int PAIR_WINDOWS = 18;
+  localparam int PAIR_SPACING = 10;
+
+  task automatic forwarding_pairs();
+    int distance [PAIR_WINDOWS] = '{-3, -3, -2, -2, -1, -1, -1, -1, 0, 0, 1, 1, 1, 1, 2, 2, 3, 3};
+    int first_slot [PAIR_WINDOWS] = '{0, 6, 0, 4, 0, 2, 4, 6, 7, 3, 0, 2, 4, 6, 0, 4, 0, 6};
+    int slot_count [PAIR_WINDOWS] = '{6, 2, 4, 4, 2, 2, 2, 2, 4, 4, 2, 2, 2, 2, 4, 4, 6, 2};
+    int first_base [TABLE_COUNT];
+    bit [ID_BITS-1:0] resident [TABLE_COUNT][PAIR_WINDOWS][WINDOW_SLOTS];
+    bit [1:0] epoch = 2'($urandom);
+
+    // Full windows at one epoch, then slots 0 to 3 of the second d = 0 window refreshed at the next
+    drain();
+    clear_tables();
+    write_epoch(epoch);
+    foreach (table_order[index]) begin
+      int table_index = table_order[index];
+      first_base[table_index] = $urandom_range(511);
+      for (int window = 0; window < PAIR_WINDOWS; window++) begin
+        for (int slot = 0; slot < WINDOW_SLOTS; slot++) begin
+          resident[table_index][window][slot] = fresh_id(table_index, first_base[table_index] + PAIR_SPACING * window);
+          table_sequence[table_index].push_back(resident[table_index][window][slot]);
+        end
+      end
+    end
+    send_sequences();
+    drain();
+    write_epoch(epoch + 2'd1);
+    foreach (table_order[index]) begin
+      int table_index = table_order[index];
+      for (int slot = 0; slot < 4; slot++) begin
+        resident[table_index][9][slot] = fresh_id(table_index, first_base[table_index] + PAIR_SPACING * 9);
+        table_sequence[table_index].push_back(resident[table_index][9][slot]);
+      end
+    end
+
+    // Pairs at each distance. In the d = 0 windows the misses take slots 0 to 3 of
+    // the first and 4 to 7 of the second, counting down from the far end.
+    foreach (table_order[index]) begin
+      int table_index = table_order[index];
+      for (int window = 0; window < PAIR_WINDOWS; window++) begin
+        int base = first_base[table_index] + PAIR_SPACING * window;
+        for (int pair = 0; pair < slot_count[window]; pair++) begin
+          int slot = (distance[window] == 0) ? first_slot[window] - pair : first_slot[window] + pair;
+          bit [ID_BITS-1:0] miss = fresh_id(table_index, base + distance[window]);
+          table_sequence[table_index].push_back(miss);
+          table_sequence[table_index].push_back(resident[table_index][window][slot]);
+          if (distance[window] == 0) resident[table_index][window][(window == 8) ? pair : 4 + pair] = miss;
+        end
+      end
+    end
+
+    // Misses into empty windows beyond the pair windows
+    foreach (table_order[index]) begin
+      int table_index = table_order[index];
+      for (int slot = 0; slot < WINDOW_SLOTS; slot++) begin
+        for (int hit = 0; hit < WINDOW_SLOTS; hit++) begin
+          int base = first_base[table_index] + PAIR_SPACING * PAIR_WINDOWS + 4 * hit;
+          table_sequence[table_index].push_back(fresh_id(table_index, base));
+          table_sequence[table_index].push_back(resident[table_index][0][hit]);
+        end
+      end
+    end
+    send_sequences();
+  endtask
+
+  // Random hits and misses in the windows of four neighbouring pairs
+  bit [ID_BITS-1:0] window_history [TABLE_COUNT][$];
+  int window_base [TABLE_COUNT];
+
+  function automatic beat_bits_t window_beat(int table_index, int fresh_percent);
+    bit [ID_BITS-1:0] ids [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit placed = 0;
+      if (window_history[table_index].size() >= LANES && $urandom_range(99) >= fresh_percent) begin
+        for (int attempt = 0; attempt < 8 && !placed; attempt++) begin
+          bit [ID_BITS-1:0] pick = window_history[table_index][$urandom_range(window_history[table_index].size() - 1)];
+          bit repeated = 0;
+          for (int lower = 0; lower < lane; lower++) if (ids[lower] == pick) repeated = 1;
+          if (!repeated) begin
+            ids[lane] = pick;
+            placed = 1;
+          end
+        end
+      end
+      if (!placed) begin
+        ids[lane] = fresh_id(table_index, window_base[table_index] + $urandom_range(3));
+        window_history[table_index].push_back(ids[lane]);
+      end
+    end
+    return beat_from(ids);
+  endfunction
+
+  // Identifiers that the model holds in a sub-table's windows
+  function automatic beat_bits_t resident_beat(int table_index);
+    bit [ID_BITS-1:0] ids [LANES];
+    int count = 0;
+    for (int offset = 0; offset < WINDOW_SLOTS + 6; offset++) begin
+      bit [SLOT_BITS-1:0] value = model_slot(table_index, window_base[table_index], offset);
+      if (value[SLOT_VALID] && count < LANES) begin
+        ids[count] = value[ID_BITS-1:0];
+        count++;
+      end
+    end
+    if (count == 0) ids[0] = random_id();
+    for (int lane = (count == 0) ? 1 : count; lane < LANES; lane++) ids[lane] = ids[0];
+    return beat_from(ids);
+  endfunction
+
+  task automatic run_eviction();
+    beat_bits_t resident [TABLE_COUNT];
+    bit [1:0] epoch;
+    foreach (table_order[index]) table_order[index] = (index % SLICES) * SUBTABLES + (index / SLICES);
+
+    aged_windows();
+    forwarding_pairs();
+
+    // Each generation starts with a clear, so no epoch value comes round
+    // again, and what the last windows held is new after it
+    for (int generation = 0; generation <= 2; generation++) begin
+      drain();
+      if (generation > 0) foreach (table_order[index]) resident[index] = resident_beat(table_order[index]);
+      clear_tables();
+      if (generation > 0) foreach (resident[index]) send(resident[index]);
+      if (generation == 2) break;
+
+      epoch = 2'($urandom);
+      foreach (window_base[table_index]) begin
+        window_base[table_index] = $urandom_range(511);
+        window_history[table_index].delete();
+      end
+
+      // Four epochs, each written with the unit idle so that the model is exact
+      for (int step = 0; step < 4; step++) begin
+        drain();
+        write_epoch(epoch);
+        for (int round = 0; round < 3; round++) begin
+          int fresh_percent = 25 * (1 + $urandom_range(2));
+          foreach (table_order[index]) send(window_beat(table_order[index], fresh_percent));
+        end
+        epoch = epoch + 1;
+      end
+    end
+  endtask
+
+  // Slices under load. Random identifiers go to slices 0 to s only, which
+  // makes slice s the lowest-priority return in the collector's lane banks,
+  // and 40% of the lanes of slice s go to one sub-table, which then decides a
+  // request in most cycles. Each cycle in which its verdict waits at a port
+  // leaves one more verdict in its return queue, up to the reserved space.
+  task automatic run_contention();
+    int rounds = 250;
+    for (int last = 1; last < SLICES; last++) begin
+      for (int round = 0; round < rounds; round++) begin
+        bit [ID_BITS-1:0] ids [LANES];
+        int busy = (round * SUBTABLES / rounds + last) % SUBTABLES;
+        for (int lane = 0; lane < LANES; lane++) begin
+          int slice = $urandom_range(last);
+          int subtable = (slice == last && $urandom_range(99) < 40) ? busy : $urandom_range(SUBTABLES - 1);
+          ids[lane] = id_for(slice, subtable, $urandom_range(511));
+        end
+        send(beat_from(ids));
+        while (ingress_queue.size() > 4) next_cycle();
+      end
+    end
+
+    // Two beats of sixteen lanes for one sub-table keep the input FIFO of a
+    // slice full for many cycles, so each credit it returns is used at once.
+    // An idle gap of each length from 0 to 15 cycles comes first.
+    for (int gap = 0; gap < 16; gap++) begin
+      drain();
+      wait_cycles(gap);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        repeat (2) begin
+          bit [ID_BITS-1:0] ids [LANES];
+          for (int lane = 0; lane < LANES; lane++) ids[lane] = id_for(slice, (slice + gap) % SUBTABLES, $urandom_range(511));
+          send(beat_from(ids));
+        end
+      end
+    end
+  endtask
+
   // Start, reset and verdict
 
   initial begin
@@ -1738,6 +2013,8 @@ module fdu_tb;
       "axi": run_axi();
       "backpressure": run_backpressure();
       "phase": run_phase();
+      "eviction": run_eviction();
+      "contention": run_contention();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
 
