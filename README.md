@@ -18,8 +18,9 @@ The allocator is the dense area at the west end of the spine and the
 collector the one at the east end.
 
 **Status: not signed off.** Both levels are placed, routed and streamed to
-GDS at full size. The slice passes every sign-off check but its mutant score
-and the run record; the top has not had a whole sign-off run, and its static
+GDS at full size. The slice passed every sign-off check in its whole run but the mutant score, since
+answered by better tests, gate-level simulation, since mended, and the run
+record; the top has not had a whole sign-off run, and its static
 IR drop is over its share. The open items are listed below and in
 `signoff/pending`.
 
@@ -48,7 +49,7 @@ corner (FF) for hold, with 5% OCV and the specification's uncertainty.
 | Top DRC / LVS | clean | not run | |
 | Equivalence, last netlist against the RTL | proved | proved at both levels | `make equiv` |
 | Coverage, lines and branches | at least 90% | 100% / 100% | sign-off coverage |
-| Mutants caught, top / slice | at least 85% and 70% | pass / 63.3% (missed) | sign-off mutants |
+| Mutants caught, all / control | at least 26 of 30 and 14 of 20 | top 29 and 20, slice 27 and 20 | sign-off mutants, runs/mutants |
 
 Sizes: the slice synthesizes to 13,637 cells and the top to 95,766 (the
 estimates were 32,000 and 38,000; runs/trial_synthesis). The sizing
@@ -63,8 +64,9 @@ Closed:
   every finding tied to a bench run or a run record (doc/).
 - Reference model with its self-test, and a cycle-level throughput model at
   12.7 identifiers a cycle (model/, runs/model_throughput).
-- RTL of both levels; the self-checking bench with ten runs, all passing;
-  coverage at 100% of lines and branches.
+- RTL of both levels; the self-checking bench with twelve runs, all
+  passing; coverage at 100% of lines and branches; mutants caught above the
+  bars at both levels, with the four survivors argued in runs/mutants.
 - The flow of both levels to GDS: designed floorplans, grids, scan chains
   stitched by location (8 per slice, 16 at the top), the top's own trunk and
   H-tree, routing with no violation.
@@ -74,9 +76,6 @@ Closed:
 
 Open:
 
-- The slice's mutant score (63.3% against 85%): better tests for the eleven
-  survivors in the sub-table's age and forwarding logic and the return port
-  pick.
 - The top's static IR drop (VDD 2.735%, VSS 3.69% against 2.5%). A 5.4 um
   M8/M9 mesh brought the flow's estimate under 2.5% but left 267 router
   violations on M7 (runs/own_checks).
