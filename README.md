@@ -18,11 +18,11 @@ The allocator is the dense area at the west end of the spine and the
 collector the one at the east end.
 
 **Status: not signed off.** Both levels are placed, routed and streamed to
-GDS at full size. The slice passed every sign-off check in its whole run but the mutant score, since
-answered by better tests, gate-level simulation, since mended, and the run
-record; the top has not had a whole sign-off run, and its static
-IR drop is over its share. The open items are listed below and in
-`signoff/pending`.
+GDS at full size. In the slice's whole sign-off run every check passed but
+three: the mutant score, since answered by better tests; gate-level
+simulation, since mended; and the run record. The top's static IR drop is
+over its share, and its first whole run is recorded in runs/. The open
+items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
