@@ -1,7 +1,7 @@
 Sogamoso-FDU integration notes
 ==============================
 
-Sogamoso-FDU is delivered as one hardened block ``fdu`` of about 384 x 350
+Sogamoso-FDU is delivered as one hardened block ``fdu`` of 331.884 x 397.980
 um, with eight instances of the hardened slice ``fdu_slice`` inside it. The
 chip places sixteen blocks, one per graph cluster. Each block sits between
 edge expansion on its west side and the frontier writer across a channel on
@@ -138,7 +138,9 @@ supply pins (``VDD``, ``VSS``) are on M9, and the chip connects to them at
 its bump sites. The block's grid is analysed with the current fed at points
 on M9 that stand for those bumps, so the chip team must give us the bump
 positions over the block, and must not rely on the whole length of the pin
-shapes.
+shapes. Until then the analysis assumes a bump of each rail every 50 um in
+both directions, VSS half a pitch off VDD, each a 16 um square
+(``signoff/fdu_power.toml``, written by the grid stage).
 
 Static IR drop is at most 3% per rail in total, 0.5% in the slices and 2.5%
 in the top's grid, with each macro taken at 1.2 mW.
