@@ -52,7 +52,9 @@ corner (FF) for hold, with 5% OCV and the specification's uncertainty.
 | Mutants caught, all / control | at least 26 of 30 and 14 of 20 | top 29 and 20, slice 27 and 20 | sign-off mutants, runs/mutants |
 
 Sizes: the slice synthesizes to 13,637 cells and the top to 95,766 (the
-estimates were 32,000 and 38,000; runs/trial_synthesis). The sizing
+estimates were 32,000 and 38,000; runs/trial_synthesis). Routed, a slice
+holds 16,214 cells and the top 133,461, about 263,000 in the unit against
+the requirements' 290,000. The sizing
 parameter `SUBTABLES` stays at 4, the top of its range. The slice is
 70.956 x 151.200 um and the die 331.884 x 397.980 um.
 
