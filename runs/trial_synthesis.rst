@@ -60,3 +60,16 @@ and the value nearest that size. At 2 the slice synthesizes to 8,218 cells
 planned sizes are corrected to the synthesized ones: about 14,000 cells per
 slice and 74,000 for the top. No function was added or removed to reach a
 size.
+
+Collector identifiers from the returns
+--------------------------------------
+
+The first top RTL stored each lane's identifier in the beat buffer from the
+ingress register, so the slices' returned identifiers fed nothing and about
+480 identifier wires ran along the whole spine. The collector now takes each
+survivor's identifier from the slice's return through its lane writes, as
+the data flow plans (commit eebcaec). The collector grew from
+25,937 to 48,654 cells, mostly the second write port of every stored
+identifier bit and the crossbar from 32 return ports to the lane writes, and
+the top to 95,766 cells. Rate and latency are unchanged (12.56 identifiers
+a cycle, 13 cycles).
