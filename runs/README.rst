@@ -101,6 +101,7 @@ Records
 - Slice from placement to GDS (slice_routing)
 - Whole sign-off run on the slice (signoff_slice)
 - Mutants and the tests that answer them (mutants)
+- First whole sign-off run on the top (signoff_top)
 - Top from placement to GDS (top_routing)
 - A denser top mesh for the static drop (top_ir_mesh)
 - Flat timing and the checks of our own (own_checks)

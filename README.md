@@ -21,7 +21,9 @@ collector the one at the east end.
 GDS at full size. In the slice's whole sign-off run every check passed but
 three: the mutant score, since answered by better tests; gate-level
 simulation, since mended; and the run record. The top's static IR drop is
-over its share, and its first whole run is recorded in runs/. The open
+over its share. Its first whole run passed slack at every mode and corner
+and failed LVS on three untapped wells in the clock strip before the
+session ended (runs/signoff_top). The open
 items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -34,7 +36,7 @@ corner (FF) for hold, with 5% OCV and the specification's uncertainty.
 | Sustained rate, uniform hashing | at least 11 identifiers a cycle | 12.58 | bench `+test=workload`, sign-off bench check, commit 6d300ce |
 | Beat to compacted output, no contention | at most 16 cycles | 13 | bench `+test=latency`, same run |
 | Slice setup / hold at 1.1 GHz | 0 or more | +47.9 / +7.5 | sign-off timing on the routed slice, commit 2a1a3da |
-| Top setup / hold at 1.1 GHz | 0 or more | +102.5 / +0.3 | the flow's extraction of the routed top, commit f37bc75 |
+| Top setup / hold at 1.1 GHz | 0 or more | +102.5 / +0.3; sign-off slack passes in both modes at every corner | the flow's extraction, commit f37bc75; sign-off slack, runs/signoff_top |
 | Flat setup / hold, func | 0 or more | +52.7 / +0.1 | own flat timing, both levels, routed top of 12:51 (runs/own_checks) |
 | Flat setup / hold, shift at 100 MHz | 0 or more | +156.4 / +0.1 | same |
 | Clock insertion across the hierarchy | at most 650 ps | 599.2 | own clock check, same |
@@ -46,7 +48,7 @@ corner (FF) for hold, with 5% OCV and the specification's uncertainty.
 | Static IR drop, top share | at most 2.5% | VDD 2.735%, VSS 3.69% (missed) | sign-off layout on the routed top, runs/own_checks |
 | Router violations | 0 | 0 and 0 | both routed levels |
 | Slice DRC / LVS | clean | clean | sign-off decks on the slice |
-| Top DRC / LVS | clean | not run | |
+| Top DRC / LVS | clean | DRC not reached; LVS fails on 3 untapped wells | runs/signoff_top |
 | Equivalence, last netlist against the RTL | proved | proved at both levels | `make equiv` |
 | Coverage, lines and branches | at least 90% | 100% / 100% | sign-off coverage |
 | Mutants caught, all / control | at least 26 of 30 and 14 of 20 | top 29 and 20, slice 27 and 20 | sign-off mutants, runs/mutants |
@@ -81,8 +83,9 @@ Open:
 - The top's static IR drop (VDD 2.735%, VSS 3.69% against 2.5%). A 5.4 um
   M8/M9 mesh brought the flow's estimate under 2.5% but left 267 router
   violations on M7 (runs/own_checks).
-- A whole sign-off run on the top, including DRC and LVS, and the run
-  record (runs/signoff.csv).
+- The top's whole sign-off run: LVS fails on three untapped wells in the
+  west clock strip, and the checks after slack did not report before the
+  session ended (runs/signoff_top). The run record (runs/signoff.csv).
 - Hold at FF is thin at the top (+0.3 ps in the flow, +0.1 ps flat).
 - Global routing of the top still reports about 13,800 tracks of overflow
   before detailed routing, which then closes with no violation.
