@@ -8,7 +8,12 @@ detailed_route -output_drc $build/reports/drt_violations.rpt -verbose 1
 
 # Fill
 # Only spacers without metal beyond the rails go in after the route, so that
-# no wire meets a new shape.
+# no wire meets a new shape. Placement blockages go first: rows that they kept
+# clear, such as the top's clock strip, need spacers to join the wells of the
+# cells in them to a tap.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
