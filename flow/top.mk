@@ -27,8 +27,10 @@ fdu_SYNTH_ENV = BUILD=$(TOP) THREADS=$(THREADS) SYNTH_TOP=fdu \
 # Floorplan: clock strip and channel widths, least spine height for the
 # crossbar wires and the spine's utilization at the start, slice halo (x y),
 # pin layers. At 60% the spine was 72 um high and global routing ran 51,000
-# tracks over in the allocator and the collector, so it starts at 45% (96 um).
-TOP_FLOORPLAN = CLOCK_STRIP=12 CHANNEL_WIDTH=12 SPINE_HEIGHT=50 SPINE_UTILIZATION=45 \
+# tracks over in the allocator and the collector. At 45% (96 um) 13,800 were
+# left, one or two tracks over the held-back share on each edge, so it starts
+# at 40% (108 um).
+TOP_FLOORPLAN = CLOCK_STRIP=12 CHANNEL_WIDTH=12 SPINE_HEIGHT=50 SPINE_UTILIZATION=40 \
   SLICE_HALO='1.0 0.54' TAP_DISTANCE=25 TAP_CELL=TAPCELL_ASAP7_75t_L \
   PIN_LAYERS_HORIZONTAL='M4 M6' PIN_LAYERS_VERTICAL='M3 M5'
 
@@ -77,9 +79,10 @@ TOP_CTS = CTS_CLOCK_NET=core_clk CTS_GATE_PATTERN='u_clock_reset/*' CTS_GATE_OFF
 # registers that a metal-only change must find with slack in hand.
 TOP_REPAIR = SLEW_MARGIN=10 SETUP_MARGIN=5 HOLD_MARGIN=10 FORWARD_REGISTERS=''
 
-# Routing: global route capacity held back on every layer, and the spacers
-# that fill the rows after the route
-TOP_ROUTE = GRT_ADJUSTMENT=0.25 \
+# Routing: global route capacity held back on each layer, and the spacers that
+# fill the rows after the route. M2 and M3 keep a quarter for pin access, the
+# layers above need less.
+TOP_ROUTE = GRT_ADJUSTMENT='M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.1 M7 0.1' \
   FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL'
 
 fdu_ENV = BUILD=$(TOP) LEVEL=fdu THREADS=$(THREADS) $(KIT_ENV) \

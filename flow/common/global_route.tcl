@@ -5,7 +5,14 @@ source $flow_dir/common/report.tcl
 set ::clock_tree_built 1
 load_stage 6_cts {SS FF}
 
-set_global_routing_layer_adjustment * $::env(GRT_ADJUSTMENT)
+# GRT_ADJUSTMENT is one share for every layer, or pairs of layer and share.
+set adjustment $::env(GRT_ADJUSTMENT)
+if {[llength $adjustment] == 1} {
+  set adjustment [list * $adjustment]
+}
+foreach {layer share} $adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage $build/reports/grt_before_repair.txt
