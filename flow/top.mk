@@ -37,8 +37,10 @@ TOP_FLOORPLAN = CLOCK_STRIP=12 CHANNEL_WIDTH=12 SPINE_HEIGHT=50 SPINE_UTILIZATIO
 # Power grid: M7 strap pitch, M8 and M9 mesh pitch and width, bump pitch and
 # size, the supply of the typical corner at which the drop is judged, and each
 # slice's power for the drop estimate (the 124.4 mW that the slice's own
-# sign-off run measures: 16 macros at 1.2 mW and its cells)
-TOP_PDN = PDN_M7_PITCH=5.4 PDN_MESH_PITCH=10.8 PDN_MESH_WIDTH=1.6 FEED_PITCH=50 FEED_SIZE=16 SUPPLY_VOLTS=0.7 \
+# sign-off run measures: 16 macros at 1.2 mW and its cells). On M8 and M9 a
+# strap of 1 um or more needs 1 um to its neighbour, so at a 5.4 um pitch the
+# straps can be 1.7 um wide. A 10.8 um mesh of 1.6 um straps dropped 3.69%.
+TOP_PDN = PDN_M7_PITCH=5.4 PDN_MESH_PITCH=5.4 PDN_MESH_WIDTH=1.7 FEED_PITCH=50 FEED_SIZE=16 SUPPLY_VOLTS=0.7 \
   SLICE_POWER_MW=125
 
 # Scan and spares
