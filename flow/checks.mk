@@ -105,20 +105,22 @@ signoff_clock_check: clock_check
 signoff_vt_check: vt_check
 signoff_ir_split: ir_split
 
-# $(call signoff_level,CONFIGURATION,OUT)
+# $(call signoff_level,CONFIGURATION,OUT,JOBS)
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
+# the main figures. The top runs two jobs at a time, because four took more
+# than the machine's 47 GB.
 SIGNOFF_OPTIONS ?=
+TOP_SIGNOFF_JOBS ?= 2
 define signoff_level
 @mkdir -p $(CHECKS)
 @echo "sign-off of $(1) in $(2)"
-@$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_OPTIONS) $(1) --out $(2) > $(CHECKS)/$(notdir $(2)).log 2>&1; status=$$?; \
+@$(SIGNOFF) run -j $(3) $(SIGNOFF_OPTIONS) $(1) --out $(2) > $(CHECKS)/$(notdir $(2)).log 2>&1; status=$$?; \
   grep -E '^(FAIL|ERROR|SIGNOFF)' $(CHECKS)/$(notdir $(2)).log; exit $$status
 endef
 signoff_slice_signoff:
-	$(call signoff_level,signoff/fdu_slice.toml,$(SIGNOFF_SLICE_OUT))
+	$(call signoff_level,signoff/fdu_slice.toml,$(SIGNOFF_SLICE_OUT),$(THREADS))
 signoff_top_signoff:
-	$(call signoff_level,signoff/fdu.toml,$(SIGNOFF_TOP_OUT))
+	$(call signoff_level,signoff/fdu.toml,$(SIGNOFF_TOP_OUT),$(TOP_SIGNOFF_JOBS))
 
 signoff:
 	@mkdir -p $(CHECKS)

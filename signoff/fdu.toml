@@ -27,6 +27,8 @@ name = "fdu_slice"
 lef = "build/fdu_slice/fdu_slice.lef"
 gds = "build/fdu_slice/9_final.gds"
 lib = { slow = "build/fdu_slice/fdu_slice_ss.lib", typical = "build/fdu_slice/fdu_slice_tt.lib", fast = "build/fdu_slice/fdu_slice_ff.lib" }
+# The slice's own whole run, which make signoff puts here
+report = "build/signoff_fdu_slice/report.json"
 
 # The cluster spine's driver beside edge expansion drives the clock.
 [[timing.port]]
