@@ -33,3 +33,30 @@ rules at the ports, and a rerun of ``--only gatesim`` then passed on the
 synthesized and the final netlists. The mutant score is open, and the run
 record (runs/signoff.csv) is written by the first whole run after the RTL
 freeze.
+
+Second whole run
+----------------
+
+After the flow's fill change (commit 578cd7c) the slice was rebuilt from
+its floorplan, with the same result as before, and ``make
+signoff_slice_signoff SIGNOFF_OPTIONS=--record`` ran the whole check at
+four jobs in 29 minutes. It wrote runs/signoff.csv and ended::
+
+   PASS  slack        36 of 36 items passed, 411 s
+   PASS  clocks       10 of 10 items passed, 897 s
+   PASS  power        3 of 3 items passed, 1384 s
+   PASS  bench        6 of 6 items passed, 1582 s
+   PASS  gatesim      6 of 6 items passed, 1590 s
+   PASS  coverage     3 of 3 items passed, 1614 s
+   PASS  ir           2 of 2 items passed, 1641 s
+   PASS  drc          3 of 3 items passed, 1714 s
+   PASS  mutants      2 of 2 items passed, 1765 s
+   SIGNOFF PASS fdu_slice-a0: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The figures are those of the first run: setup +47.9 ps, hold +7.5 ps,
+latency 170 ps, skew 33 ps, drop 0.358%, 124.4 mW, 13,627 synthesized and
+16,214 placed cells. The mutant score is now 90% of all mutants and 100% of
+the control ones. The record check was not applicable, since this run wrote
+the record. DRC ran on 36 of the die's 128 windows, as the check samples
+them, and its 22,727 markers in the 11 rules that stock blocks also break
+were not judged.
