@@ -75,7 +75,7 @@ plan found S1 to S4.
        flops and the hold buffers on 2,304 macro inputs.
      - The slice is about 84 x 150 um with logic channels of about 23 um and
        the die about 384 x 350 um (as built from synthesis, 70.956 x 151.200
-       and 331.884 x 397.980 um). The outlines are derived again from trial
+       and 331.884 x 410.400 um). The outlines are derived again from trial
        synthesis at 62%.
      - Floorplan check in CI (utilization at the start, channel widths)
    * - R7

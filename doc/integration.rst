@@ -1,7 +1,7 @@
 Sogamoso-FDU integration notes
 ==============================
 
-Sogamoso-FDU is delivered as one hardened block ``fdu`` of 331.884 x 397.980
+Sogamoso-FDU is delivered as one hardened block ``fdu`` of 331.884 x 410.400
 um, with eight instances of the hardened slice ``fdu_slice`` inside it. The
 chip places sixteen blocks, one per graph cluster. Each block sits between
 edge expansion on its west side and the frontier writer across a channel on

@@ -387,7 +387,7 @@ Floorplan
 Die
 ~~~
 
-The die is 331.884 x 397.980 um. The eight slices stand in two rows of four
+The die is 331.884 x 410.400 um. The eight slices stand in two rows of four
 with plain 12 um channels between neighbours. The north row is placed R0 and
 the south row MX, so every slice's pin edge faces the spine, a horizontal
 band through the middle of the die that holds all of the top's logic. A
@@ -402,16 +402,20 @@ southwest corner to the spine.
      - Derivation
    * - Width 331.884 um
      - West strip 12.096 + four slices of 70.956 + three channels of 11.988
-   * - Height 397.980 um
-     - Two slices of 151.200 + spine of 95.580
-   * - Spine 95.580 um
-     - The top's cell area (13,748 um2 after synthesis) at a 45% start
+   * - Height 410.400 um
+     - Two slices of 151.200 + spine of 108.000
+   * - Spine 108.000 um
+     - The top's cell area (13,748 um2 after synthesis) at a 40% start
 
 The plan had a 50 um spine, set by its wires. At a 60% start (58 um) and
 then 72 um, global routing overflowed by tens of thousands of tracks at the
 allocator and the collector, where the crossbars fan in and out, so the
-spine is now set by its cells at a 45% start with routability-driven
-placement. The slices and the channels keep their sizes.
+spine is now set by its cells, with routability-driven placement. At a 45%
+start (96 um) about 13,800 tracks were still over the share that global
+routing holds back, one or two on each edge. At 40% (108 um), with a smaller
+share held back on M4 to M7, where no pins need access, 223 are left, and
+every edge is within its real tracks. The slices and the channels keep
+their sizes.
 
 The allocator and ingress sit at the west end of the spine and the
 collector, compactor and egress at the east end. Control and the AXI4-Lite
@@ -584,17 +588,17 @@ M9 pitch is sized for it.
      -
    * - Macro power density
      - 1.52 W/mm2
-     - 1.14 W/mm2
+     - 1.13 W/mm2
      -
 
-The density of the top is taken over the whole die (0.134 mm2). The power of
+The density of the top is taken over the whole die (0.136 mm2). The power of
 the logic comes from the workload's activity and is to be measured.
 
 Clock tree
 ----------
 
 The clock tree is built to a plan. A trunk runs from the southwest corner
-up the west strip (about 175 um) and along the spine (about 180 um) to an
+up the west strip (about 205 um) and along the spine (about 180 um) to an
 H-tree root at the middle of the die. The H-tree feeds the eight slice clock
 pins, each at the middle of its slice's pin edge, at equal length on M6 and
 M7 with non-default rules. The farthest pins sit about 138 um along and 25 um

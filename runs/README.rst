@@ -91,6 +91,16 @@ not exist.
      - 267
      - 
      - f37bc75, mesh overridden
+   * - top_congestion
+     - top
+     - final, extracted
+     - +107.5
+     - 0
+     - +9.0
+     - 223
+     - 0
+     - 16,524
+     - ae1f4f4
 
 Records
 -------
@@ -104,6 +114,7 @@ Records
 - First whole sign-off run on the top (signoff_top)
 - Top from placement to GDS (top_routing)
 - A denser top mesh for the static drop (top_ir_mesh)
+- Global-route overflow of the top (top_congestion)
 - Flat timing and the checks of our own (own_checks)
 - Review cases S1 and S2 against faulty designs (review_cases)
 - Floorplan check seen to fail (floorplan_check)

@@ -49,3 +49,58 @@ and tighten it over the slices, where M7 carries only the slices' straps,
 and add VSS bumps along the east edge; the estimate should be compared with
 sign-off's figure before relying on it, since the 35 mW estimate had read
 VSS 3.25% against sign-off's 3.69%.
+
+The mesh sized from sign-off's drop
+-----------------------------------
+
+The next round was judged with sign-off's own ir check rather than the
+flow's estimate. Each variant was built from the floorplan to GDS in its
+own build folder, on the 108 um spine of runs/top_congestion, and
+``signoff run --only ir`` read it with a scratch copy of the configuration
+that gave each slice its 124.4 mW (``macro_mw``). The first try without
+that entry read 0.91%: the slices' power comes from their own whole run,
+which the scratch copy did not name, so it counted the top's cells alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8/M9 straps
+     - Router violations
+     - Drop VDD
+     - Drop VSS
+   * - 1.6 um at 10.8 um (commit f37bc75, 96 um spine)
+     - 0
+     - 2.735%
+     - 3.69%
+   * - 2.0 um at 10.8 um
+     - 0
+     - 2.34%
+     - 3.10%
+   * - 2.0 um at 10.8 um (M8), 5.4 um (M9)
+     - 121
+     - not run
+     - not run
+   * - 2.0 um at 5.4 um
+     - 271
+     - not run
+     - not run
+   * - 1.7 um at 5.4 um
+     - 0
+     - 1.50%
+     - 1.51%
+
+The violations at a 5.4 um pitch were not on M7, as the first record read
+them, but between the VDD and VSS straps themselves::
+
+   violation type: Metal Spacing
+     srcs: net:VDD net:VSS
+     bbox = (0.0000, 3.0000) - (331.8840, 3.7000) on Layer M8
+
+On M8 and M9 a wire of 1 um or more needs 1 um to a long neighbour, and
+2.0 um straps at 5.4 um leave 0.7 um. At 1.7 um the gap is 1.0 um and the
+mesh routes clean. The flow now builds that mesh, and its drop is 1.50%
+and 1.51% against the top's 2.5% share. Adding the slice's 0.358% gives
+under 1.9% in all, against the 3% of the requirements. Widening the straps
+alone was not enough, because the VSS bumps stop 41 um short of the east
+and west edges, and only the denser mesh spreads the current out to the
+edge slices.
