@@ -100,8 +100,8 @@ include tools/equiv.mk
 # Function checks at both levels: lock, design, bench and mutants
 .PHONY: bench floorplan_check slice_floorplan_check top_floorplan_check
 bench:
-	$(SIGNOFF) run -j $(THREADS) signoff/fdu.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/signoff_bench_top
-	$(SIGNOFF) run -j $(THREADS) signoff/fdu_slice.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/signoff_bench_slice
+	$(SIGNOFF) run -j $(THREADS) signoff/fdu.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff_bench_top
+	$(SIGNOFF) run -j $(THREADS) signoff/fdu_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff_bench_slice
 
 # Floorplan and scan targets of each placed level
 # $(call floorplan_check,LEVEL,PLACED_DEF,SETTINGS,MACRO_LEFS)

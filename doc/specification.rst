@@ -626,7 +626,12 @@ The skew is measured by flat timing of the top with the slices' parasitics.
 Revisions
 ---------
 
-A0 is the base. B1 carries two metal-only changes, each within 30 gates,
+A0 is the base. Its RTL is frozen at commit 6b01e1d. A later change to the
+RTL needs a reason from a report, a review or a failing test, given in its
+commit message, and CI runs coverage beside the bench and the mutants from
+the freeze on.
+
+B1 carries two metal-only changes, each within 30 gates,
 built only from spare cells and spare flops that A0 placed on existing clock
 leaves and scan chains. No cell is added, removed, moved or resized in B1,
 and no layer below M1 changes.
