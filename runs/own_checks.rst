@@ -177,3 +177,46 @@ Seen to fail
 ``make signoff SIGNOFF_STEPS="vt_check ir_split"`` ran both steps, printed
 ``PASS vt_check`` and ``FAIL ir_split`` in its summary and exited non-zero.
 The whole ``make signoff`` has not been run yet.
+
+On the 108 um spine and the new mesh
+------------------------------------
+
+The checks ran again on the routed levels of commit 8f9c9ea (``make
+signoff_scan_shift signoff_four_state flat_timing clock_check vt_check``,
+four threads). Every one passed::
+
+   scan shift PASS: 8 chains
+   scan shift PASS: 16 chains
+   PASS flat_timing setup func SS: WNS 52.7 ps, TNS 0.0 ps
+   PASS flat_timing hold func FF: WNS 7.6 ps, TNS 0.0 ps
+   PASS flat_timing setup shift SS: WNS 231.2 ps, TNS 0.0 ps
+   PASS flat_timing hold shift FF: WNS 7.6 ps, TNS 0.0 ps
+   PASS clock_check insertion func SS: 555.0 ps at u_allocator/entry_id[1][5][7]$_DFFE_PP_/CLK (limit 650 ps, 44,705 register clock pins)
+   PASS clock_check skew func SS: 44.9 ps, from 510.1 ps at g_slice[1].u_slice/spare_band1_flop0/CLK (limit 120 ps)
+   PASS vt_check whole design (fdu and 8 slices): SLVT 5.1% (12,993 of 254,739 cells, limit 32%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (96 um spine)
+     - After
+   * - Flat hold, func FF
+     - +0.1
+     - +7.6 (inside a slice)
+   * - Flat setup, func SS
+     - +52.7
+     - +52.7 (inside a slice)
+   * - Insertion, SS
+     - 599.2
+     - 555.0
+   * - Skew, SS
+     - 81.1
+     - 44.9
+   * - SLVT share, whole design
+     - 6.7%
+     - 5.1%
+
+The worst flat paths of both kinds now lie inside a slice, where they equal
+the slice's own sign-off figures. The constraints set no clock-path slew
+limit, so clock slew is not judged by these scripts.
