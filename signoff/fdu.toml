@@ -152,6 +152,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
 
+# In the allocator the age matrix and pending masks of the beat slots no
+# longer match the RTL's next-state functions register by register, and the
+# request registers lost their names in synthesis. The equivalence proof of
+# the routed netlist against the RTL, with registers unpaired, covers them
+# (make equiv).
+[[retimed]]
+registers = ["u_allocator.*"]
+reason = "synthesis changed the allocator's slot age and pending registers and renamed its request registers; the routed netlist is proved equal to the RTL with registers unpaired"
+
 # The feed points are written by the flow's grid stage and kept here.
 [[rebuilt]]
 committed = "signoff/fdu_power.toml"
