@@ -234,7 +234,10 @@ def main():
             if current is None or current.getName() in visited:
                 continue
             visited.add(current.getName())
-            ends = [b.getName() for b in current.getBTerms() if b.getIoType() == "OUTPUT"]
+            # A flop at the end of the top's own share can also drive a
+            # functional output, so only a scan output ends the chain.
+            ends = [b.getName() for b in current.getBTerms()
+                    if b.getIoType() == "OUTPUT" and re.fullmatch(r"scan_out\[\d+\]", b.getName())]
             if ends:
                 return ("port", None, ends[0])
             for iterm in current.getITerms():
