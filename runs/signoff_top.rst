@@ -36,3 +36,78 @@ The run had not finished when the session ended, so clocks, sdc,
 constrained, exceptions, gatesim, coverage, bench, mutants, macros, routing,
 power, ir, drc, levels and record did not report. The static drop was
 measured in an earlier layout-only run (runs/top_ir_mesh).
+
+Second whole run
+----------------
+
+The top was rebuilt from its floorplan with the 108 um spine
+(runs/top_congestion), the filled clock strip and the 5.4 um mesh
+(runs/top_ir_mesh), at the layout of commit 8f9c9ea. The slice's own whole
+run had passed first, and the top's configuration now names it, so each
+slice counted with its 124.4 mW. ``make signoff_top_signoff
+SIGNOFF_OPTIONS=--record`` ran the whole check at two jobs in 181 minutes,
+most of them in DRC (286 sampled windows of 1,428) and the router check::
+
+   PASS  lvs          7 of 7 items passed, 4418 s
+   PASS  slack        42 of 42 items passed, 4680 s
+   FAIL  rtl          5 of 6 items passed, 4687 s
+           fail registers: 659 of 18584 registers' next states differ from the RTL: u_allocator.older[0][1], u_allocator.older[0][2], u_allocator.older[1][2], u_allocator.pending[0][0], u_allocator.pending[0][10] and 654 more
+   PASS  ir           2 of 2 items passed, 6601 s
+   PASS  routing      6 of 6 items passed, 8970 s
+   PASS  mutants      2 of 2 items passed, 9777 s
+   PASS  drc          3 of 3 items passed, 10852 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL fdu-a0 (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Setup slack, SS
+     - met
+     - +121.2 ps
+   * - Hold slack, FF
+     - met
+     - +8.4 ps
+   * - Static drop VDD / VSS
+     - 2.735% / 3.69%
+     - 1.501% / 1.505%
+   * - LVS wells
+     - 3 untapped n-wells
+     - pass
+   * - Clock latency / skew, top registers
+     - 
+     - 499 ps / 33 ps
+   * - Mutants, all / control
+     - 
+     - 96.7% / 100%
+   * - Power on the workload
+     - 
+     - 1,047 mW, 995 mW of it in the slices
+
+The rtl check compares the netlist with the RTL register by register from
+matching start states. In the allocator 51 registers of the beat slots' age
+matrix and pending masks have next-state functions that differ there, and
+the 608 request registers found no partner by name, so they are unmatched.
+The equivalence proof of the routed netlist against the RTL, which lets
+registers go unpaired, proves the whole top equal (``make equiv``)::
+
+   Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ... boxes, compared at their pins alone: 8
+
+The allocator is therefore listed under ``[[retimed]]`` in the top's
+configuration, and ``signoff run --only rtl`` was run again after the
+change (below). DRC judged 286 of the die's 1,428 windows, as the check
+samples them; 757,301 markers in the 14 rules that stock blocks also break
+were not judged.
+
+With the ``[[retimed]]`` entry, ``signoff run signoff/fdu.toml --only rtl``
+passed in 20 minutes::
+
+   PASS  rtl          7 of 7 items passed, 1198 s
+           note: not a full proof: 10 of 57273 compare points rest on 20000 random cycles (u_compactor.main_count[1], u_compactor.skid_count[1], u_control.current_evictions_q[2] and 7 more)
+
+A whole run with the entry has not been made yet, so the top is not signed
+off. The other 29 checks of the second run saw the same layout and
+configuration apart from this entry.
