@@ -101,6 +101,26 @@ not exist.
      - 0
      - 16,524
      - ae1f4f4
+   * - signoff_slice, second run
+     - slice
+     - whole sign-off
+     - +47.9
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 2,332
+     - 578cd7c
+   * - signoff_top, second run
+     - top
+     - whole sign-off
+     - +121.2
+     - 0
+     - +8.4
+     - 223
+     - 0
+     - 16,524
+     - 8f9c9ea
 
 Records
 -------
