@@ -102,6 +102,7 @@ include flow/slice.mk
 include tools/equiv.mk
 include flow/b1.mk
 include flow/eco.mk
+include flow/handoff.mk
 include flow/pictures.mk
 
 # Function checks at both levels: lock, design, bench and mutants

@@ -128,7 +128,7 @@ Pins
    * - South
      - ``axi_*``, ``rst_core_n``, ``rst_axi_n``, ``scan_*``, at the feet of
        the three channels between the slices
-     - M5 and M7
+     - M3 and M5
 
 Layout
 ------
@@ -208,41 +208,131 @@ functional mode ``scan_en`` must be 0.
 Hand-off views
 --------------
 
-Every view is delivered for both levels and both revisions.
+``make handoff`` writes the views of both levels and both revisions into
+``build/handoff/REV/LEVEL`` (``a0`` or ``b1``, ``fdu_slice`` or ``fdu``). It
+reads the finished results of the flow and of the B1 change, never starts a
+layout stage, and stops when one of those results is missing. Every folder
+holds a ``manifest.txt`` with each file's size, SHA-256 and the file or step
+that it was made from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 12 28 60
 
    * - View
-     - Contents
+     - Files
+     - Use
    * - GDS
-     - Final layout, with the slices merged into the top
+     - ``LEVEL.gds``
+     - Final layout for the chip's stream-out, DRC and LVS. The top's
+       contains the routed slices. The register file has no layout in the
+       kit, so its cell is empty.
    * - LEF
-     - Abstract with pins, obstructions and supply pins
+     - ``LEVEL.lef``
+     - Abstract for the chip's floorplan and router, with the outline, the
+       signal pins, the supply pins on M9 and the obstructions. Within 1 um
+       of the edge the real shapes are kept, so that every pin can be
+       reached, and further in each layer that the block uses is blocked.
+       The slice's is the one that the top was built with.
    * - Liberty
-     - Timing model at the slow corner (SS, 0.63 V, 100 C) and the fast
-       corner (FF)
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Timing models for the chip's timing at SS (0.63 V, 100 C), TT (0.70
+       V, 25 C) and FF (0.77 V, 0 C): setup and hold at the inputs, clock to
+       output, pin loads, limits and the insertion delay of the clock tree.
+       The slice's are the ones that the top was built and timed with.
    * - Netlist
-     - Final Verilog netlist with scan and spare cells
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - Routed netlist with the scan, spare and physical cells, for
+       gate-level simulation, equivalence and the chip's LVS. ``LEVEL_pg.v``
+       also connects every cell's ``VDD`` and ``VSS``.
    * - SPEF
-     - Parasitics extracted from the final layout
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - Parasitics of the routed level, for timing its netlist alone or flat
+       in the chip.
    * - SDC
-     - Constraints of each mode (``func`` and ``shift``)
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of the functional and the scan shift mode, for timing the
+       netlist with its SPEF.
 
-The register file macros have a typical timing view only. Figures that rest
-on it are estimates, and the macros are derated by 10% in every timing run.
+The three SPEF files of a level are copies of one extraction. The kit's
+extraction rules hold a single process corner, so the wires have the same
+resistance and capacitance at every corner and only the cells change. The
+file is copied under each corner's name so that a timing run can pair it
+with its corner's Liberty as usual, and the manifest shows that the
+checksums are equal.
 
-Revisions
----------
+The SDC files are not the ones in ``constraints/``. Those are written for the
+flow: they find the AXI4-Lite clock gate by a query, and they count the port
+budgets from the mean clock arrival at the registers through a helper from
+the sign-off installation, which needs the routed clock tree. For the
+hand-off we read them on the routed level with the slow and fast corners
+loaded, as the final stage of the flow has them, read the SPEF, propagate the
+clocks and write them out again. The result is plain SDC. It names the gate's
+output pin for ``axi_clk`` and the register whose clock arrives nearest the
+mean (``-reference_pin``, for example
+``u_collector/second_id[2][6]$_DFF_P_/CLK`` in the A0 top's functional
+mode), and it contains ``set_propagated_clock``. Timing the netlist with it
+and its SPEF gives the port budgets of "Port timing" without any helper. The
+driving cells are written without a library name, so that they bind to the
+corner that is loaded.
 
-A0 is the base revision. B1 is a metal-only change of A0 with the same
-outline, pins and LEF, so a chip database can take either. A KLayout XOR of
-the base layers of the two is empty. B1 changes two things that software can
-see:
+Each Liberty model of the top is written in a session with one corner
+loaded, from the functional constraints without ``set_driving_cell``, as the
+slice's are. With several corners loaded the fast model would take the slow
+clock to output and hide hold misses, and a driving cell would add the
+outside driver to every input arc. The models cover the functional mode only
+(``scan_en`` at 0), so scan shift is timed on the netlist with
+``LEVEL_shift.sdc``. A model knows only ``core_clk``, so it times the
+AXI4-Lite ports against every core edge, while the block launches and
+captures them only on the edges of ``axi_clk``. A chip run with the model
+must therefore give the ``axi_*`` paths two core cycles of setup, with hold
+on the launching edge, as the block's own constraints do through
+``axi_clk``.
 
-* a miss whose window holds only current-epoch slots survives without being
-  inserted, where A0 evicts the window's first slot,
-* ``STATUS`` bit 2, reserved in A0, becomes a sticky bit, set whenever the
-  allocator holds back a request for lack of slice credit and cleared by
-  writing 1.
+Revision B1
+-----------
+
+A0 is the base revision. B1 is a metal-only change of A0, and a KLayout XOR
+of the base layers of the two is empty. Both hand-off sets have the same
+file names, and a chip database can take either.
+
+For software, B1 changes two things, which the Sogamoso-FDU interface
+specifies in section "Revision B1":
+
+* A miss whose window holds eight valid slots of the current epoch passes: it
+  survives and is not inserted, and the table is not changed. A0 evicts the
+  window's first slot in that case. A pass counts as a survivor in
+  ``SURVIVORS`` and ``out_count``, and once in ``EVICTIONS`` and
+  ``CURRENT_EVICTIONS`` in the cycle in which A0 would have counted the
+  eviction. In B1 ``EVICTIONS`` therefore counts the misses that found no
+  free slot, and ``CURRENT_EVICTIONS`` counts exactly the passes. An
+  identifier that passed is not in the table, so it is a survivor again
+  when it comes back.
+* ``STATUS`` bit 2, reserved and 0 in A0, becomes ``CREDIT_HOLD``. It is set
+  in every cycle that ``CREDIT_HOLDS`` counts, a cycle in which the
+  allocator held back a request for lack of slice credit, and stays set
+  until software writes 1 to bit 2 of ``STATUS`` with ``axi_wstrb[0]`` high.
+  A hold counted in the same cycle as the clear wins, so no hold is lost.
+  Only a core reset clears it otherwise, and it is unknown until the first
+  core reset.
+
+``ID`` reads 0x46445541 in both revisions. Everything else, the timing of
+every handshake and response included, is as in A0.
+
+For integration nothing changes in the floorplan or the supply. The outline,
+the pins with their layers and positions, the supply pins and the power grid
+are the same at both levels, and so is the slice's LEF. The top's LEF differs
+only in
+its obstructions near one pin. B1 connects ``axi_wdata[2]``, which A0 leaves
+unused, so its wire adds an M5 shape within 1 um of the south edge at x =
+85.1 um, and the M6 and M7 blockages beside it grow by up to 1.1 um along the
+edge. A chip route that reaches the A0 pins reaches the B1 pins the same way.
+
+The timing views change slightly, because the change rewires a few nets and
+uses spare cells on existing clock leaves. Compared over the tables of both
+models at every corner, delays and checks move by at most 12 ps in the top
+(setup of ``axi_wvalid`` at SS) and 9 ps in the slice (clock to output of
+``ret_id`` at SS), and the output transition of ``scan_out[8]`` by about
+20 ps. ``axi_wdata[2]`` gains a setup and a hold arc, because the write that
+clears ``CREDIT_HOLD`` reads it. The chip must be timed with the views of the
+revision that it carries.
