@@ -97,26 +97,45 @@ eco_taps:
 	  $(PYTHON) scripts/eco_taps.py $(TOP)/9_final.v $(addprefix --register ,$(ECO_TAP_REGISTERS)) > $(CHECKS)/eco_taps_top.txt || status=1; \
 	  grep -h -E '^(PASS|FAIL)' $(CHECKS)/eco_taps_slice.txt $(CHECKS)/eco_taps_top.txt; exit $$status
 
-# Sign-off of every level and our own checks
+# Sign-off of every level of both revisions, and our own checks
 # Each step runs once its inputs are built, whether or not an earlier check
 # passed, so one run shows all the work that is left. Steps that only read
-# built files run beside the long sign-off runs. The top's run reads the
-# slice run's power, so it starts after it. The own checks of each level run
-# one after another, to keep the memory of the top's run free. The
-# simulations take the final netlists.
+# built files run beside the long sign-off runs. A top's run reads its slice
+# run's power, so it starts after it. The two slice runs go side by side
+# first, then the two top runs one after the other: each top run holds about
+# 28 GB in its main process, and two would not fit the machine. The own
+# checks of each revision run one after another, to keep memory free for the
+# top runs. The simulations take the final netlists.
 SIGNOFF_SUMMARY = $(CHECKS)/signoff_summary.txt
 SIGNOFF_MEMORY = $(CHECKS)/signoff_memory.txt
 SIGNOFF_DONE = $(CHECKS)/done
 FINAL_NETLISTS = SLICE_SCAN_STAGE=9_final TOP_SCAN_STAGE=9_final \
   SLICE_FOUR_STATE_NETLIST=$(SLICE)/9_final.v TOP_FOUR_STATE_NETLIST=$(TOP)/9_final.v
 
+# B1 runs the same own checks on its own netlists, parasitics and sign-off
+# folders. Its simulations get a folder of their own, since the folders
+# below it are named after the netlist files, which B1 shares with A0.
+SIGNOFF_SLICE_B1_OUT = $(BUILD_ROOT)/signoff_fdu_slice_b1
+SIGNOFF_TOP_B1_OUT = $(BUILD_ROOT)/signoff_fdu_b1
+B1_FLAT = TOP_FLAT_NETLIST=$(B1_TOP)/9_final.v TOP_FLAT_SPEF=$(B1_TOP)/9_final.spef \
+  SLICE_FLAT_NETLIST=$(B1_SLICE)/9_final.v SLICE_FLAT_SPEF=$(B1_SLICE)/9_final.spef \
+  FLAT_DIR=$(CHECKS)/b1_flat_9_final
+B1_NETLISTS = SIM_DIR=$(BUILD_ROOT)/scan_sim_b1 \
+  SLICE_SCAN_NETLIST=$(B1_SLICE)/9_final.v TOP_SCAN_NETLIST=$(B1_TOP)/9_final.v \
+  SLICE_FOUR_STATE_NETLIST=$(B1_SLICE)/9_final.v TOP_FOUR_STATE_NETLIST=$(B1_TOP)/9_final.v \
+  TOP_RTL='$(B1_TOP_RTL)' SLICE_NETLIST_RTL='$(filter $(B1)/rtl/fdu_slice%.sv $(B1)/rtl/fdu_subtable.sv,$(B1_TOP_RTL))'
+
 # Steps and the steps that each waits for
-SIGNOFF_STEPS = slice_flow top_flow slice_signoff top_signoff \
+A0_STEPS = slice_flow top_flow slice_signoff top_signoff \
   slice_scan_shift slice_four_state four_state_rtl \
   floorplan_check vt_check eco_taps flat_timing clock_check top_scan_shift top_four_state ir_split
+B1_STEPS = b1_slice_flow b1_top_flow b1_slice_signoff b1_top_signoff b1_record b1_equiv b1_xor \
+  b1_slice_scan_shift b1_slice_four_state b1_four_state_rtl \
+  b1_vt_check b1_flat_timing b1_clock_check b1_top_scan_shift b1_top_four_state b1_ir_split
+SIGNOFF_STEPS = $(A0_STEPS) $(B1_STEPS)
 after_top_flow = slice_flow
 after_slice_signoff = slice_flow
-after_top_signoff = top_flow slice_signoff
+after_top_signoff = top_flow slice_signoff b1_slice_signoff
 after_slice_scan_shift = slice_flow
 after_slice_four_state = slice_scan_shift
 after_four_state_rtl = slice_four_state
@@ -128,6 +147,22 @@ after_clock_check = flat_timing
 after_top_scan_shift = clock_check
 after_top_four_state = top_scan_shift
 after_ir_split = slice_signoff top_signoff
+after_b1_slice_flow = slice_flow
+after_b1_top_flow = top_flow b1_slice_flow
+after_b1_slice_signoff = b1_slice_flow
+after_b1_top_signoff = b1_top_flow b1_slice_signoff top_signoff
+after_b1_record = b1_top_flow top_four_state
+after_b1_equiv = b1_record
+after_b1_xor = b1_equiv
+after_b1_slice_scan_shift = b1_xor
+after_b1_slice_four_state = b1_slice_scan_shift
+after_b1_four_state_rtl = b1_slice_four_state
+after_b1_vt_check = b1_four_state_rtl
+after_b1_flat_timing = b1_vt_check
+after_b1_clock_check = b1_flat_timing
+after_b1_top_scan_shift = b1_clock_check
+after_b1_top_four_state = b1_top_scan_shift
+after_b1_ir_split = b1_slice_signoff b1_top_signoff
 
 .PHONY: $(addprefix signoff_,$(SIGNOFF_STEPS))
 signoff_slice_flow: slice_final slice_views
@@ -140,11 +175,22 @@ signoff_clock_check: clock_check
 signoff_vt_check: vt_check
 signoff_ir_split: ir_split
 signoff_eco_taps: eco_taps
+signoff_b1_slice_flow: b1_slice_synth b1_slice_eco b1_slice_views
+signoff_b1_top_flow: b1_top_synth b1_top_eco
+signoff_b1_record: b1_slice_record b1_top_record
+signoff_b1_equiv: b1_equiv
+signoff_b1_xor: b1_xor
+signoff_b1_slice_scan_shift signoff_b1_top_scan_shift signoff_b1_slice_four_state signoff_b1_top_four_state signoff_b1_four_state_rtl:
+	$(MAKE) --no-print-directory $(patsubst signoff_b1_%,%,$@) $(B1_NETLISTS)
+signoff_b1_vt_check signoff_b1_flat_timing signoff_b1_clock_check:
+	$(MAKE) --no-print-directory $(patsubst signoff_b1_%,%,$@) $(B1_FLAT)
+signoff_b1_ir_split:
+	$(MAKE) --no-print-directory ir_split SIGNOFF_SLICE_OUT=$(SIGNOFF_SLICE_B1_OUT) SIGNOFF_TOP_OUT=$(SIGNOFF_TOP_B1_OUT)
 
 # $(call signoff_level,CONFIGURATION,OUT,CORES)
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves
-# the main figures. The top runs on two cores, because four took more than
-# the machine's 47 GB.
+# the main figures. TOP_SIGNOFF_JOBS sets the cores of each top run, whose
+# memory is the limit (runs/signoff_timetable).
 SIGNOFF_OPTIONS ?=
 SLICE_SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_JOBS ?= 2
@@ -158,6 +204,10 @@ signoff_slice_signoff:
 	$(call signoff_level,signoff/fdu_slice.toml,$(SIGNOFF_SLICE_OUT),$(SLICE_SIGNOFF_JOBS))
 signoff_top_signoff:
 	$(call signoff_level,signoff/fdu.toml,$(SIGNOFF_TOP_OUT),$(TOP_SIGNOFF_JOBS))
+signoff_b1_slice_signoff:
+	$(call signoff_level,signoff/fdu_slice_b1.toml,$(SIGNOFF_SLICE_B1_OUT),$(SLICE_SIGNOFF_JOBS))
+signoff_b1_top_signoff:
+	$(call signoff_level,signoff/fdu_b1.toml,$(SIGNOFF_TOP_B1_OUT),$(TOP_SIGNOFF_JOBS))
 
 # A step's mark is written when it ends, passed or not, with its times.
 $(SIGNOFF_DONE)/%: | $(SIGNOFF_DONE)
@@ -173,12 +223,13 @@ $(SIGNOFF_DONE):
 	@mkdir -p $@
 
 SIGNOFF_PARALLEL ?= 4
+SIGNOFF_LOGS = $(foreach out,$(SIGNOFF_SLICE_OUT) $(SIGNOFF_TOP_OUT) $(SIGNOFF_SLICE_B1_OUT) $(SIGNOFF_TOP_B1_OUT),$(CHECKS)/$(notdir $(out)).log)
 signoff:
-	@rm -rf $(SIGNOFF_DONE) $(SIGNOFF_SUMMARY) $(SIGNOFF_MEMORY) $(CHECKS)/step_*.log \
-	  $(CHECKS)/$(notdir $(SIGNOFF_SLICE_OUT)).log $(CHECKS)/$(notdir $(SIGNOFF_TOP_OUT)).log
+	@rm -rf $(SIGNOFF_DONE) $(SIGNOFF_SUMMARY) $(SIGNOFF_MEMORY) $(CHECKS)/step_*.log $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_DONE)
 	@$(PYTHON) scripts/memory_log.py --out $(SIGNOFF_MEMORY) --until $(SIGNOFF_DONE)/finished \
-	  --folder slice_signoff=$(SIGNOFF_SLICE_OUT) --folder top_signoff=$(SIGNOFF_TOP_OUT) & \
+	  --folder slice_signoff=$(SIGNOFF_SLICE_OUT) --folder top_signoff=$(SIGNOFF_TOP_OUT) \
+	  --folder b1_slice_signoff=$(SIGNOFF_SLICE_B1_OUT) --folder b1_top_signoff=$(SIGNOFF_TOP_B1_OUT) & \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix $(SIGNOFF_DONE)/,$(SIGNOFF_STEPS)); \
 	  touch $(SIGNOFF_DONE)/finished; wait; \
@@ -187,5 +238,5 @@ signoff:
 	@$(PYTHON) scripts/signoff_timetable.py $(SIGNOFF_SUMMARY) $(SIGNOFF_MEMORY) --pending signoff/pending \
 	  > $(CHECKS)/signoff_timetable.txt
 	@cat $(CHECKS)/signoff_timetable.txt
-	@grep -hs '^SIGNOFF' $(CHECKS)/$(notdir $(SIGNOFF_SLICE_OUT)).log $(CHECKS)/$(notdir $(SIGNOFF_TOP_OUT)).log; true
+	@grep -hs '^SIGNOFF' $(SIGNOFF_LOGS); true
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)

@@ -12,7 +12,7 @@ import re
 import time
 from pathlib import Path
 
-STEP_TARGET = re.compile(r"\bsignoff_([a-z_]+)\b")
+STEP_TARGET = re.compile(r"\bsignoff_([a-z0-9_]+)\b")
 
 
 def read_processes():
