@@ -1983,6 +1983,61 @@ module fdu_tb;
     end
   endtask
 
+  // One credit burst sent again and again from the same state, the unit idle
+  // and the tables just cleared. The model does not predict CREDIT_HOLDS, so
+  // the first burst gives the step, and every later read of both words must
+  // be exactly the start plus that step per burst. The bursts add more than
+  // 2,048 holds, so bits 9 to 11 of the counter change under an exact check.
+  localparam int REPLAY_BEATS = 24;
+  localparam int REPLAY_BURSTS = 6;
+  localparam longint REPLAY_HOLDS = 2048;
+
+  task automatic credit_replay();
+    int slice = $urandom_range(SLICES - 1);
+    int subtable = $urandom_range(SUBTABLES - 1);
+    beat_bits_t burst [REPLAY_BEATS];
+    int saved_rate = ingress_rate;
+    longint start;
+    longint value;
+    longint step = 0;
+    for (int beat = 0; beat < REPLAY_BEATS; beat++) begin
+      bit [ID_BITS-1:0] ids [LANES];
+      for (int lane = 0; lane < LANES; lane++) ids[lane] = id_for(slice, subtable, $urandom_range(511));
+      burst[beat] = beat_from(ids);
+    end
+    ingress_rate = 100;
+    settle();
+    read_counter(6, start);
+    if (accepted.size() == 0 && start != 0) bench_error($sformatf("CREDIT_HOLDS %0d before any beat", start));
+
+    for (int round = 1; round <= REPLAY_BURSTS; round++) begin
+      int first = accepted.size();
+      int span;
+      clear_tables();
+      foreach (burst[beat]) send(burst[beat]);
+      settle();
+      span = accepted[accepted.size() - 1].egress_edge - accepted[first].accept_edge;
+      read_counter(6, value);
+
+      // Holds are counted only while a request of the burst waits
+      if (round == 1) begin
+        step = value - start;
+        if (step <= 0 || step > span) begin
+          bench_error($sformatf("a credit burst over %0d cycles added %0d to CREDIT_HOLDS", span, step));
+        end
+      end else if (value != start + round * step) begin
+        bench_error($sformatf("CREDIT_HOLDS %0d after burst %0d, expected %0d (%0d a burst from %0d)", value, round,
+                              start + round * step, step, start));
+      end
+    end
+    if (REPLAY_BURSTS * step < REPLAY_HOLDS) begin
+      bench_error($sformatf("credit bursts added only %0d holds", REPLAY_BURSTS * step));
+    end
+    $display("credit replay: %0d bursts of %0d holds each, CREDIT_HOLDS from %0d to %0d", REPLAY_BURSTS, step, start,
+             value);
+    ingress_rate = saved_rate;
+  endtask
+
   // Slices under load. Random identifiers go to slices 0 to s only, which
   // makes slice s the lowest-priority return in the collector's lane banks,
   // and 40% of the lanes of slice s go to one sub-table, which then decides a
@@ -1990,6 +2045,7 @@ module fdu_tb;
   // leaves one more verdict in its return queue, up to the reserved space.
   task automatic run_contention();
     int rounds = 250;
+    credit_replay();
     for (int last = 1; last < SLICES; last++) begin
       for (int round = 0; round < rounds; round++) begin
         bit [ID_BITS-1:0] ids [LANES];

@@ -1,4 +1,4 @@
-// Four-state reset run of the top, on RTL or netlists: no control output may be unknown after reset
+// Four-state reset run of the top, on RTL or netlists: no control output or read response may be unknown after reset
 `timescale 1ns / 1ps
 
 module four_state_tb;
@@ -105,7 +105,8 @@ module four_state_tb;
 
   // Checks
   // Each output that is ever unknown gets one line in the summary, with the
-  // number of cycles and the first and last of them.
+  // number of cycles and the first and last of them. Read data and responses
+  // are checked at their handshakes.
   int          cycle = 0;
   bit          armed = 0;
   int          unknown_cycles = 0;
@@ -115,6 +116,10 @@ module four_state_tb;
   int          unknown_first [string];
   int          unknown_last [string];
   bit          unknown_in_cycle;
+  bit          b_fire;
+  bit          r_fire;
+  logic [11:0] read_address = '0;
+  int          status_reads = 0;
 
   task automatic report(string text);
     if (reports < REPORT_LIMIT) $display("cycle %0d: %s", cycle, text);
@@ -122,11 +127,18 @@ module four_state_tb;
   endtask
 
   task automatic note(string name, logic [7:0] value);
-    if (!$isunknown(value)) return;
+    if ($isunknown(value)) unknown(name, $sformatf("%b", value));
+  endtask
+
+  task automatic note_word(string name, logic [31:0] value);
+    if ($isunknown(value)) unknown(name, $sformatf("%h", value));
+  endtask
+
+  task automatic unknown(string name, string shown);
     if (!unknown_count.exists(name)) begin
       unknown_count[name] = 0;
       unknown_first[name] = cycle;
-      report($sformatf("%s is %b", name, value));
+      report($sformatf("%s is %s", name, shown));
     end
     unknown_count[name]++;
     unknown_last[name] = cycle;
@@ -150,6 +162,12 @@ module four_state_tb;
         note($sformatf("slice %0d ctl_busy", slice), slice_ctl_busy[slice]);
         note($sformatf("slice %0d evt_evict", slice), slice_evt_evict[slice]);
         note($sformatf("slice %0d evt_evict_current", slice), slice_evt_evict_current[slice]);
+      end
+      if (b_fire) note("axi_bresp", axi_bresp);
+      if (r_fire) begin
+        note_word("axi_rdata", axi_rdata);
+        note("axi_rresp", axi_rresp);
+        if (read_address == REG_STATUS && axi_rresp === 2'b00) status_reads++;
       end
       if (unknown_in_cycle) unknown_cycles++;
     end
@@ -197,8 +215,6 @@ module four_state_tb;
   bit      aw_fire;
   bit      w_fire;
   bit      ar_fire;
-  bit      b_fire;
-  bit      r_fire;
   bit      in_fire;
   bit      out_fire;
   bit      master_edge;
@@ -259,6 +275,7 @@ module four_state_tb;
         end else begin
           axi_arvalid = 1'b1;
           axi_araddr = access.address;
+          read_address = access.address;
         end
       end
     end
@@ -347,6 +364,7 @@ module four_state_tb;
     rst_core_n = 1'b0;
     run_cycles(CORE_RESET_CYCLES);
     rst_core_n = 1'b1;
+    read(REG_STATUS);
     run_cycles(300);
 
     // AXI4-Lite reset alone with an access open
@@ -356,21 +374,23 @@ module four_state_tb;
     run_master_cycles(AXI_RESET_CYCLES);
     rst_axi_n = 1'b1;
     read(REG_ID);
+    read(REG_STATUS);
     write(REG_EPOCH, 32'd2);
     wait_idle(1500);
     run_cycles(100);
 
-    $display("four-state: %0d cycles checked after release, %0d beats in, %0d beats out, %0d responses",
-             cycle - release_cycle, beats_in, beats_out, responses);
+    $display("four-state: %0d cycles checked after release, %0d beats in, %0d beats out, %0d responses, %0d STATUS reads",
+             cycle - release_cycle, beats_in, beats_out, responses, status_reads);
     foreach (unknown_count[name]) begin
       $display("four-state: %s unknown in %0d cycles, from %0d to %0d", name, unknown_count[name],
                unknown_first[name], unknown_last[name]);
     end
     if (unknown_cycles != 0 || reset_faults != 0) begin
-      $error("four-state FAIL: %0d cycles with an unknown control output, %0d with a gated handshake output not low in its reset",
+      $error("four-state FAIL: %0d cycles with an unknown control output or read response, %0d with a gated handshake output not low in its reset",
              unknown_cycles, reset_faults);
-    end else if (beats_out < BEATS || responses < 10) begin
-      $error("four-state FAIL: too little traffic to judge (%0d beats out, %0d responses)", beats_out, responses);
+    end else if (beats_out < BEATS || responses < 10 || status_reads < 4) begin
+      $error("four-state FAIL: too little traffic to judge (%0d beats out, %0d responses, %0d STATUS reads)", beats_out,
+             responses, status_reads);
     end else begin
       $display("four-state PASS");
     end
