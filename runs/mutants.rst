@@ -36,9 +36,42 @@ Survivors that stay, with the reason no port can show them:
   The argument first given here (that it shows only after 2^49 cycles) is
   wrong: the stuck bit is bit 9 of ``CREDIT_HOLDS``, and the B1 run
   ``axi,credit_hold`` catches it (464 read where 976 were counted). The A0
-  runs count past 512 holds but read the counter only at the end, where the
-  bench has an upper bound alone. It stays a survivor of A0 until an A0 run
-  reads the counter before and after a burst.
+  runs counted past 512 holds but read the counter only at the end, where
+  the bench has an upper bound alone. See "A0 top survivor 7" below for the
+  test that now answers it.
+
+A0 top survivor 7
+-----------------
+
+The contention test now starts by sending one credit burst six times, each
+time from the same idle state with the tables just cleared, and reads both
+words of ``CREDIT_HOLDS`` before the first burst and after each one. The
+first burst gives the step, and every later read must equal the start plus
+that step per burst exactly. In A0 and B1 the step is 365 holds, so the
+counter goes from 0 to 2,190 and bits 9 to 11 change under the exact check.
+The test takes about 0.15 s more at RTL.
+
+On a scratch copy of the A0 RTL with bit 1 of segment 1 of counter 6 forced
+to 0, which is sign-off's mutant 7, the run fails::
+
+  BENCH ERROR edge 1328: counter 6 read 218, allowed 365 to 1307
+  BENCH ERROR edge 1340: CREDIT_HOLDS 218 after burst 2, expected 730 (365 a burst from 0)
+  BENCH ERROR edge 2492: CREDIT_HOLDS 436 after burst 4, expected 1460 (365 a burst from 0)
+  BENCH FAIL: 9 errors
+
+At burst 4 only the new exact check fires, because 436 is above the read
+before it. The A0 bench and the B1 bench (``+revision=b1``) pass every test
+unchanged, the contention test in nine seeds and start states. The top's
+sign-off mutant run has not been repeated on this bench yet, so the table
+above still shows survivor 7 as the sign-off run counted it.
+
+The check rests on an assumption that the interface does not state: the
+same burst from the same idle state adds the same count. The reference
+model does not count credit holds, because the count depends on timing. An
+RTL change that made the count depend on internal pointer state would fail
+the test falsely, and a hold rule that is wrong by the same amount in every
+burst passes it as long as the step stays between 1 and the burst's span.
+The exact check covers bit 9 only while the step stays under 512.
 
 Slice survivor 27
 -----------------

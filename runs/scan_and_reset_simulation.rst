@@ -92,3 +92,27 @@ The top has not been routed, so its chains were run on the placed netlist.
 The runs use zero-delay models written from the slow Liberty files, so they
 check connectivity and logic, not timing. The four-state run covers one
 seed.
+
+Read data and B1
+----------------
+
+In B1, ``STATUS`` bit 2 is held in a spare flop without a reset pin, and
+gates clear it from the synchronized core reset. The four-state run now
+checks ``axi_rdata``, ``axi_rresp`` and ``axi_bresp`` for unknown bits at
+every response, reads ``STATUS`` after power-up, after the core reset alone
+and after the AXI4-Lite reset alone, and needs at least four ``STATUS`` reads
+answered OKAY to pass. The A0 RTL passed (1,006 cycles, 13 responses, 5
+``STATUS`` reads), as did the B1 RTL and the final top netlists of both
+revisions with their slice netlists (6 s, 1.4 GB).
+
+A scratch copy of the B1 RTL without the reset term of the credit-hold
+flag failed at the first read after power-up::
+
+  cycle 341: axi_rdata is 0000000X
+  four-state: axi_rdata unknown in 5 cycles, from 341 to 905
+
+The run's random traffic does not set the flag, so it shows the flag known
+after each reset, not that a set flag is cleared. A flag that stayed 1
+through a core reset would be a wrong value, not an unknown one, and the
+bench's ``flag_resets`` run covers it. make signoff runs the four-state
+check on the B1 RTL and netlists as on A0's.
