@@ -105,15 +105,16 @@ include flow/eco.mk
 include flow/handoff.mk
 include flow/pictures.mk
 
-# Function checks at both levels: lock, design, bench and mutants, for A0 on
-# the RTL and for B1 on its patched copy
+# Function checks at both levels: lock, design, bench, coverage and mutants
+# for A0 on the RTL, and lock, design, bench and mutants for B1 on its patched
+# copy, whose coverage the whole sign-off runs judge
 .PHONY: bench bench_b1 floorplan_check slice_floorplan_check top_floorplan_check
 bench:
 	$(SIGNOFF) run -j $(THREADS) signoff/fdu.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff_bench_top
 	$(SIGNOFF) run -j $(THREADS) signoff/fdu_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff_bench_slice
 bench_b1: b1_rtl
-	$(SIGNOFF) run -j $(THREADS) signoff/fdu_b1.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff_bench_top_b1
-	$(SIGNOFF) run -j $(THREADS) signoff/fdu_slice_b1.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff_bench_slice_b1
+	$(SIGNOFF) run -j $(THREADS) signoff/fdu_b1.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/signoff_bench_top_b1
+	$(SIGNOFF) run -j $(THREADS) signoff/fdu_slice_b1.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/signoff_bench_slice_b1
 
 # Floorplan and scan targets of each placed level
 # $(call floorplan_check,LEVEL,PLACED_DEF,SETTINGS,MACRO_LEFS)
@@ -143,16 +144,15 @@ flow_check: $(SLICE)/reports/route_check.txt $(TOP)/reports/route_check.txt
 	exit $$status
 
 # The landing checks. The function checks run beside the flow, since they
-# share nothing with it. The B1 copy of the RTL is made first, because both
-# branches read it.
+# share nothing with it. They run one revision after the other, because each
+# top-level mutant proof takes up to 19 GB. The B1 copy of the RTL is made
+# first, because both branches read it.
 ci: b1_rtl
-	$(MAKE) bench > $(BUILD_ROOT)/ci_bench.log 2>&1 & bench=$$!; \
-	$(MAKE) bench_b1 > $(BUILD_ROOT)/ci_bench_b1.log 2>&1 & bench_b1=$$!; \
+	$(MAKE) bench bench_b1 > $(BUILD_ROOT)/ci_bench.log 2>&1 & bench=$$!; \
 	status=0; \
 	$(MAKE) place early floorplan_check slice_final top_final equiv flow_check b1 || status=1; \
 	wait $$bench || { tail -20 $(BUILD_ROOT)/ci_bench.log; status=1; }; \
-	wait $$bench_b1 || { tail -20 $(BUILD_ROOT)/ci_bench_b1.log; status=1; }; \
-	grep -E '^(PASS|FAIL|SIGNOFF)' $(BUILD_ROOT)/ci_bench.log $(BUILD_ROOT)/ci_bench_b1.log; \
+	grep -E '^(PASS|FAIL|SIGNOFF)' $(BUILD_ROOT)/ci_bench.log; \
 	exit $$status
 
 # Scan shift through every chain of both levels, and the four-state reset run
