@@ -106,14 +106,16 @@ include flow/handoff.mk
 include flow/pictures.mk
 
 # Function checks at both levels: lock, design, bench, coverage and mutants
-# for A0 on the RTL, and lock, design, bench and mutants for B1 on its patched
-# copy, whose coverage the whole sign-off runs judge
-.PHONY: bench bench_b1 floorplan_check slice_floorplan_check top_floorplan_check
+# for A0 on the RTL. B1 runs lock, design, bench and mutants on its patched
+# copy at the top, where the bench and the drawn mutants cover both patches.
+# Coverage and the slice's own draw of mutants are left to the whole runs.
+.PHONY: bench bench_b1 bench_b1_slice floorplan_check slice_floorplan_check top_floorplan_check
 bench:
 	$(SIGNOFF) run -j $(THREADS) signoff/fdu.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff_bench_top
 	$(SIGNOFF) run -j $(THREADS) signoff/fdu_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff_bench_slice
 bench_b1: b1_rtl
 	$(SIGNOFF) run -j $(THREADS) signoff/fdu_b1.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/signoff_bench_top_b1
+bench_b1_slice: b1_rtl
 	$(SIGNOFF) run -j $(THREADS) signoff/fdu_slice_b1.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/signoff_bench_slice_b1
 
 # Floorplan and scan targets of each placed level
