@@ -145,16 +145,19 @@ flow_check: $(SLICE)/reports/route_check.txt $(TOP)/reports/route_check.txt
 	$(PYTHON) scripts/check_flow_results.py fdu $(TOP) signoff/pending || status=1; \
 	exit $$status
 
-# The landing checks. The function checks run beside the flow, since they
-# share nothing with it. They run one revision after the other, because each
-# top-level mutant proof takes up to 19 GB. The B1 copy of the RTL is made
-# first, because both branches read it.
+# The landing checks. The function checks of each revision run beside the
+# flow, since they share nothing with it. Their top-level mutant proofs take
+# 14 and 19 GB and start only after the benches, about half an hour in, when
+# the flow has ended. The B1 copy of the RTL is made first, because both
+# branches read it.
 ci: b1_rtl
-	$(MAKE) bench bench_b1 > $(BUILD_ROOT)/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) bench > $(BUILD_ROOT)/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) bench_b1 > $(BUILD_ROOT)/ci_bench_b1.log 2>&1 & bench_b1=$$!; \
 	status=0; \
 	$(MAKE) place early floorplan_check slice_final top_final equiv flow_check b1 || status=1; \
 	wait $$bench || { tail -20 $(BUILD_ROOT)/ci_bench.log; status=1; }; \
-	grep -E '^(PASS|FAIL|SIGNOFF)' $(BUILD_ROOT)/ci_bench.log; \
+	wait $$bench_b1 || { tail -20 $(BUILD_ROOT)/ci_bench_b1.log; status=1; }; \
+	grep -E '^(PASS|FAIL|SIGNOFF)' $(BUILD_ROOT)/ci_bench.log $(BUILD_ROOT)/ci_bench_b1.log; \
 	exit $$status
 
 # Scan shift through every chain of both levels, and the four-state reset run
