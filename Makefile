@@ -109,9 +109,11 @@ include flow/pictures.mk
 # for A0 on the RTL. B1 runs lock, design, bench and mutants on its patched
 # copy at the top, where the bench and the drawn mutants cover both patches.
 # Coverage and the slice's own draw of mutants are left to the whole runs.
-.PHONY: bench bench_b1 bench_b1_slice floorplan_check slice_floorplan_check top_floorplan_check
-bench:
+.PHONY: bench bench_top bench_slice bench_b1 bench_b1_slice floorplan_check slice_floorplan_check top_floorplan_check
+bench: bench_top bench_slice
+bench_top:
 	$(SIGNOFF) run -j $(THREADS) signoff/fdu.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff_bench_top
+bench_slice:
 	$(SIGNOFF) run -j $(THREADS) signoff/fdu_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/signoff_bench_slice
 bench_b1: b1_rtl
 	$(SIGNOFF) run -j $(THREADS) signoff/fdu_b1.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/signoff_bench_top_b1
@@ -145,19 +147,19 @@ flow_check: $(SLICE)/reports/route_check.txt $(TOP)/reports/route_check.txt
 	$(PYTHON) scripts/check_flow_results.py fdu $(TOP) signoff/pending || status=1; \
 	exit $$status
 
-# The landing checks. The function checks of each revision run beside the
-# flow, since they share nothing with it. Their top-level mutant proofs take
-# 14 and 19 GB and start only after the benches, about half an hour in, when
-# the flow has ended. The B1 copy of the RTL is made first, because both
-# branches read it.
+# The landing checks. A top-level mutant check first builds its proof model
+# from the flattened RTL, which takes up to 19 GB for most of its first 45
+# minutes, so only one runs at a time: A0's top runs beside the flow, and
+# A0's slice and B1's top follow the flow. The B1 copy of the RTL is made
+# first, because both branches read it.
+CI_LOGS = $(BUILD_ROOT)/ci_bench_top.log $(BUILD_ROOT)/ci_bench_rest.log
 ci: b1_rtl
-	$(MAKE) bench > $(BUILD_ROOT)/ci_bench.log 2>&1 & bench=$$!; \
-	$(MAKE) bench_b1 > $(BUILD_ROOT)/ci_bench_b1.log 2>&1 & bench_b1=$$!; \
+	$(MAKE) bench_top > $(BUILD_ROOT)/ci_bench_top.log 2>&1 & bench=$$!; \
 	status=0; \
 	$(MAKE) place early floorplan_check slice_final top_final equiv flow_check b1 || status=1; \
-	wait $$bench || { tail -20 $(BUILD_ROOT)/ci_bench.log; status=1; }; \
-	wait $$bench_b1 || { tail -20 $(BUILD_ROOT)/ci_bench_b1.log; status=1; }; \
-	grep -E '^(PASS|FAIL|SIGNOFF)' $(BUILD_ROOT)/ci_bench.log $(BUILD_ROOT)/ci_bench_b1.log; \
+	$(MAKE) bench_slice bench_b1 > $(BUILD_ROOT)/ci_bench_rest.log 2>&1 || { tail -20 $(BUILD_ROOT)/ci_bench_rest.log; status=1; }; \
+	wait $$bench || { tail -20 $(BUILD_ROOT)/ci_bench_top.log; status=1; }; \
+	grep -E '^(PASS|FAIL|SIGNOFF)' $(CI_LOGS); \
 	exit $$status
 
 # Scan shift through every chain of both levels, and the four-state reset run
