@@ -161,6 +161,46 @@ not exist.
      - 0
      - 16,392
      - 079d81c
+   * - signoff_b1, slice
+     - slice
+     - whole sign-off
+     - +48.1
+     - 0
+     - +7.5
+     - 
+     - 0
+     - 2,332
+     - 4e1dce4
+   * - signoff_b1, top, three jobs
+     - top
+     - whole sign-off, out of memory after 34.5 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2fbf637, bench in edit
+   * - signoff_b1, top, two jobs
+     - top
+     - whole sign-off, out of memory after 38 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6a9799c
+   * - handoff
+     - both
+     - hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0c09b0d
 
 Records
 -------
@@ -182,3 +222,5 @@ Records
 - Allocator registers in the RTL check (rtl_pairing)
 - B1 ECO on the routed A0 databases (b1_eco)
 - Timetable of make signoff (signoff_timetable)
+- Whole sign-off runs of B1 (signoff_b1)
+- Hand-off views (handoff)

@@ -28,3 +28,17 @@ fdu_slice-a0,setup_slack_ns,0.04789
 fdu_slice-a0,synth_cells,13627
 fdu_slice-a0,timed_endpoints,22017
 fdu_slice-a0,wire_length_um,124858
+fdu_slice-b1,bench_beat_latency_cycles,13
+fdu_slice-b1,bench_ids_per_cycle,12.58
+fdu_slice-b1,cell_area_um2,2332.03
+fdu_slice-b1,core_area_um2,10728.5
+fdu_slice-b1,die_area_um2,10728.5
+fdu_slice-b1,excepted_endpoints,0
+fdu_slice-b1,exceptions,1
+fdu_slice-b1,hold_slack_ns,0.007544
+fdu_slice-b1,period_ns,0.909
+fdu_slice-b1,power_mw,124.362
+fdu_slice-b1,setup_slack_ns,0.048111
+fdu_slice-b1,synth_cells,13445
+fdu_slice-b1,timed_endpoints,22017
+fdu_slice-b1,wire_length_um,125076

@@ -86,3 +86,29 @@ left.
 A run of A0 and B1 together needs a second top run of the same length after
 this one, which would take the total to about six and a half hours. Before
 B1 joins ``make signoff``, the top's run has to get shorter or leaner.
+
+Both revisions
+--------------
+
+make signoff now also runs B1 (commit 08d8b06): the patched RTL's
+synthesis, the ECO stages, the B1 slice views, the records, the proofs, the
+XOR of the base layers, both B1 whole sign-off runs, and each own check on
+the B1 netlists. The two slice runs go side by side once their levels are
+built, then the two top runs follow one after the other, each at two jobs.
+The own checks of both revisions run in the shadow of the slice runs. The
+B1 steps were run on their own (runs/signoff_b1), and no make signoff of
+both revisions has run from a clean checkout yet.
+
+From the A0 timetable above and the B1 runs, the whole run should take about
+20 minutes to the end of the slice runs, then 182 and about 185 minutes for
+the two top runs, so about six and a half hours. That misses the six hours
+that make signoff is allowed, and it stands in signoff/pending.
+
+Memory limits both ways out. Two top runs can't overlap, because each main
+process holds 28 to 30 GB. Three jobs in one top run were tried on B1 and
+ran out of the machine's 47 GB after 34.5 minutes, when the mutant proofs
+(12.6 GB and rising), the activity run (5.0 GB) and the main process (30.8
+GB) met. At two jobs the B1 top run also ran out, after 38 minutes, with
+the main process at 30.1 GB and two proof processes at 14.4 and 4.5 GB, so
+the B1 top run needs a swap file of about 16 GB on this machine, or a larger
+machine, at any job count that ends within the time.

@@ -1,0 +1,159 @@
+Whole sign-off runs of B1
+=========================
+
+B1 is signed off with its own configurations, ``signoff/fdu_slice_b1.toml``
+and ``signoff/fdu_b1.toml``. They include the same limits as A0, read the
+patched RTL and the layouts that the ECO stages made, and compare each level
+with the routed A0 database under ``[frozen]`` with goals of zero cells
+added, removed, resized or moved.
+
+Slice
+-----
+
+The first whole run (``signoff run -j 8 --record``, at commit 2fbf637) gave
+SIGNOFF PASS with 29 checks in 44 minutes. The bench was being extended
+while it ran, and its gate-level run of the synthesized netlist compiled a
+newer bench than its other runs, so the run was repeated with ``make
+signoff_b1_slice_signoff SIGNOFF_OPTIONS=--record`` (six jobs) at commit
+4e1dce4, whose bench and design files the later commits leave unchanged. It
+took 51 minutes beside a CI run and ended::
+
+   PASS  frozen       6 of 6 items passed, 64 s
+   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  lvs          7 of 7 items passed, 95 s
+   PASS  slack        36 of 36 items passed, 124 s
+   PASS  electrical   13 of 13 items passed, 124 s
+   PASS  bench        7 of 7 items passed, 1910 s
+   PASS  coverage     3 of 3 items passed, 1961 s
+   PASS  ir           2 of 2 items passed, 2164 s
+   PASS  gatesim      8 of 8 items passed, 3029 s
+   PASS  drc          3 of 3 items passed, 3040 s
+   PASS  mutants      2 of 2 items passed, 3067 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS fdu_slice-b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - A0
+     - B1
+   * - Setup / hold slack, ps
+     - +47.9 / +7.5
+     - +48.1 / +7.5
+   * - Static IR drop
+     - 0.358%
+     - 0.358%
+   * - Power on the workload
+     - 124.4 mW
+     - 124.4 mW
+   * - Synthesized cells
+     - 13,627
+     - 13,445
+   * - Cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0 (20 nets rerouted)
+   * - Mutants caught, all / control
+     - 93.3% / 100%
+     - 93.3% / 100%
+   * - Sustained rate, identifiers a cycle
+     - 12.58
+     - 12.58
+
+The synthesized count is that of the resynthesized patched RTL, which the
+equivalence check compares with the ECO netlist; the layout keeps A0's
+cells. The two survivors are A0's slice survivors 4 and 7 (runs/mutants).
+The contention test ran with the credit replay (``credit replay: 6 bursts
+of 365 holds each``).
+
+Top
+---
+
+Two attempts ran out of memory. The run's main process holds the parsed
+layouts, about 30 GB for B1 against 28 GB for A0, because the frozen check
+also reads the routed A0 top. The mutant check then proves its mutants on a
+flattened copy of the RTL, in which the 128 register-file models become
+flops, and two such processes took 14.4 and 4.5 GB at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Jobs
+     - Ended after
+     - Memory at the end
+   * - 3
+     - 34.5 min
+     - main process 30.8 GB, mutants 12.6 GB, activity 5.0 GB; the kernel
+       stopped the main process with the machine's 47 GB in use
+   * - 2
+     - 38 min
+     - main process 30.1 GB, mutants 14.4 and 4.5 GB; the same
+
+A0's top run fits at two jobs because its main process is 2 GB smaller and
+its two proof processes peaked at 14.2 GB together (runs/signoff_timetable).
+A third attempt, at two jobs with a 24 GB swap file on the machine so that
+the idle main process can give up pages, was stopped after one minute: the
+slice rerun above had emptied the slice's sign-off folder, whose report the
+top's run reads for the slice's power and layout checks. It was not started
+again, because the top run and a CI run of the landing could not share the
+memory, and a top run of about three hours would have ended after the
+session.
+
+The B1 top has therefore no whole sign-off run yet. What stands for it:
+
+* the checks of the two stopped runs that reported before the stop, all
+  passed: lock, rebuilt, size, structure, design, frozen (6 of 6 items),
+  equiv and placement;
+* the B1 function runs at the top with the bench before the credit replay,
+  bench and mutants (30 of 30, control 20 of 20, runs/mutants);
+* the proof of the ECO netlist against the resynthesized patched RTL, the
+  empty XOR of the base layers, the flow's timing of the touched paths
+  (runs/b1_eco), and every own check on the B1 netlists: flat timing per
+  mode and corner, clock insertion and skew, SLVT share, scan shift through
+  all chains, four-state at RTL and on both netlists.
+
+The next whole run of the B1 top needs about 50 GB at two jobs: a swap file
+of about 16 GB on this 47 GB machine, or a larger one.
+
+Own checks on the B1 netlists
+-----------------------------
+
+Each B1 step of make signoff, as commit 08d8b06 has them, was run on its
+own (``make signoff_b1_NAME``) on the final B1 netlists and parasitics of
+both levels. The four-state runs were repeated with the read-data check of
+commit 6a9799c and passed again (runs/scan_and_reset_simulation).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Check
+     - A0 (make signoff, 0b3a4f2)
+     - B1
+   * - Flat setup / hold, func, SS / FF
+     - +52.7 / +7.6 ps
+     - +52.4 / +6.4 ps
+   * - Flat setup / hold, shift, SS / FF
+     - +231.2 / +7.6 ps
+     - +231.2 / +6.4 ps
+   * - Clock insertion / skew, SS
+     - 555.0 / 44.9 ps
+     - 555.1 / 44.9 ps
+   * - SLVT share, whole design
+     - 5.1%
+     - 5.1%
+   * - Scan shift, slice / top chains
+     - 8 / 16 pass
+     - 8 / 16 pass
+   * - Four-state, RTL and both netlists
+     - pass
+     - pass
+   * - XOR of the layers below M1 against A0
+     -
+     - empty at both levels
+
+The flat hold at FF falls by 1.2 ps, to 6.4 ps at the scan input of
+``u_allocator/entry_id[0][3][22]``, the hop out of the top's spare flop that
+now holds ``CREDIT_HOLD`` (runs/b1_eco).
