@@ -62,8 +62,15 @@ to 0, which is sign-off's mutant 7, the run fails::
 At burst 4 only the new exact check fires, because 436 is above the read
 before it. The A0 bench and the B1 bench (``+revision=b1``) pass every test
 unchanged, the contention test in nine seeds and start states. The top's
-sign-off mutant run has not been repeated on this bench yet, so the table
-above still shows survivor 7 as the sign-off run counted it.
+sign-off mutant check on this bench (``signoff run signoff/fdu.toml --only
+lock,design,bench,coverage,mutants`` in a CI run of commit 2a582c7, same
+draw) caught all 30 mutants and all 20 control mutants, mutant 7 in the
+contention run::
+
+  7,all,caught,test=contention,"rtl/fdu_control.sv:278: u_control.g_counter[6].segment_q[49] stuck at 0 ..."
+
+The table above shows the whole sign-off run of commit 0b3a4f2, before the
+test.
 
 The check rests on an assumption that the interface does not state: the
 same burst from the same idle state adds the same count. The reference
