@@ -157,3 +157,53 @@ commit 6a9799c and passed again (runs/scan_and_reset_simulation).
 The flat hold at FF falls by 1.2 ps, to 6.4 ps at the scan input of
 ``u_allocator/entry_id[0][3][22]``, the hop out of the top's spare flop that
 now holds ``CREDIT_HOLD`` (runs/b1_eco).
+
+Electrical check of the B1 top
+------------------------------
+
+To get what a partial run can show beside the CI run, ``signoff run -j 2
+signoff/fdu_b1.toml --only
+parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions,frozen,placement,routing``
+ran at commit 2a582c7 (the main process again took 30 GB, with the 24 GB
+swap file on). Slack, parasitics, corners, placement, frozen and routing
+passed, and the electrical check failed::
+
+   FAIL  electrical   9 of 13 items passed, 1176 s
+           fail slew/func/SS: 10 pins over; worst spare_control_gate7/A2 0.6393 ns (at most 0.32), spare_control_gate4/A1 0.3504 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst spare_control_gate7/A2 0.4126 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 1181 s
+
+The ten pins lie on three nets that the top's change stretched to the
+control unit's spare group, whose cells sit at x = 82 to 87 um, y = 159 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 14 30
+
+   * - Net
+     - Driver and new wire
+     - Slew at SS
+     - Fix for the next run
+   * - ``b1_credit_hold_clear_data``
+     - NOR2xp33 of the allocator's spare group, about 60 um to the AO22
+     - 639 ps
+     - pass it through the allocator group's OR2x2 with both inputs on the
+       NOR2's output, so that an x2 drive takes the long wire
+   * - ``u_control/_0624_`` (``~credit_hold_event``)
+     - the flop's QN at (101.5, 239.0) um, about 98 um to the AOI21
+     - 350 ps
+     - take the AOI21 input from ``net1763``, the output of the BUFx3
+       ``rebuffer1763`` that already buffers this QN
+   * - ``u_control/_1025_`` (``execute_q``)
+     - INVxp33 ``u_control/_3044_`` at (115.9, 162.0) um, about 33 um to the
+       AND2x2, beside two clock-gate enables and an AND3
+     - 331 ps
+     - not settled: no stronger copy of ``execute_q`` exists, so the AND2x2
+       has to be fed otherwise, for example from the flop's QN
+       (``u_control/_0622_``) through a NOR2 of the spare groups with the
+       other terms regrouped
+
+The first two fixes are rewirings of unused spare cells and stay within 13
+spares. The slice met the same limit after the same kind of change
+(runs/b1_eco). The miss stands in signoff/pending as ``fdu-b1:electrical``
+until the change is made and the check passes.
