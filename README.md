@@ -17,18 +17,28 @@ The picture is the routed top without its supply mesh and fill, made by
 rebuilds unchanged. The allocator is the dense area at the west end of the
 spine and the collector the one in its middle.
 
-**Status: A0 is signed off.** One `make signoff` from a clean checkout of
-commit 0b3a4f2, with an empty build folder, rebuilt both levels from the RTL
-to GDS and gave SIGNOFF PASS for the slice (28 checks) and for the top (30
-checks), and every own check passed in the same run (runs/signoff_top,
-runs/signoff_slice, runs/signoff_timetable). It took 200 minutes on this
-machine. The A0 RTL is frozen at commit 6b01e1d. `signoff/pending` is
-empty.
+**Status: A0 is signed off, B1 is not.** One `make signoff` from a clean
+checkout of commit 0b3a4f2, with an empty build folder, rebuilt both levels
+from the RTL to GDS and gave SIGNOFF PASS for the slice (28 checks) and for
+the top (30 checks), and every own check passed in the same run
+(runs/signoff_top, runs/signoff_slice, runs/signoff_timetable). It took 200
+minutes on this machine. The A0 RTL is frozen at commit 6b01e1d. The bench
+has since gained a check of the credit-hold counter (commit 6a9799c), which
+the next whole A0 run will take in.
 
-B1 is not signed off. Its metal-only changes are made on the routed A0
-databases at both levels, proved equal to the patched RTL, and leave every
-layer below M1 unchanged (runs/b1_eco). A whole sign-off run of the B1 slice was started at the end of the session and had passed 20 checks, electrical, slack, frozen, equiv and LVS among them, when the session ended. Its bench, power, IR, DRC, mutants and rtl checks had not reported. The top's whole B1 run
-has not been made.
+B1's metal-only changes are made on the routed A0 databases at both levels,
+proved equal to the patched RTL, and leave every layer below M1 unchanged
+(runs/b1_eco). The B1 slice's whole run gives SIGNOFF PASS with 29 checks
+(commit 4e1dce4, runs/signoff_b1). The B1 top has no whole run yet: two
+attempts ran out of the machine's 47 GB, because the run's main process
+holds 30 GB and its mutant proofs take up to 19 GB more, so it needs a swap
+file of about 16 GB or a larger machine. A partial run of the B1 top passes
+slack, routing, frozen and placement but fails the slew limit on three nets
+that the top's change stretched to its spare groups (639 ps against 320 at
+worst), and the fix is planned there. Every own check passes on the B1
+netlists. make signoff now runs both revisions, and by the runs so far it
+would take about six and a half hours against the six allowed. Both misses
+stand in `signoff/pending`. Release 1.0 is not declared.
 
 ## Targets and results, A0
 
@@ -86,6 +96,14 @@ metal alone (runs/b1_eco).
 | Equivalence with the resynthesized patched RTL | proved | proved, with the two spare flops mapped to their registers' names |
 | XOR of every layer below M1 against A0 | empty | empty |
 | Frozen comparison against A0 (sign-off) | 6 of 6 items | 6 of 6 items |
+| Whole sign-off run | SIGNOFF PASS, 29 checks, setup +48.1 ps, hold +7.5 ps, mutants 93.3% and 100% (commit 4e1dce4) | not made, out of memory twice (runs/signoff_b1) |
+| Slew at SS, sign-off's electrical check | pass | fail: 10 pins over 320 ps, worst 639 ps (partial run, commit 2a582c7) |
+
+Across both levels, the B1 steps of make signoff, each run on its own on the
+final B1 netlists, give a flat setup and hold of +52.4 and +6.4 ps in the
+functional mode, a clock insertion of 555.1 ps with 44.9 ps of skew, and an
+SLVT share of 5.1%. Scan shift passes through all 8 and 16 chains and the
+four-state runs pass at RTL and on both netlists (runs/signoff_b1).
 
 ## Closed and open
 
@@ -112,24 +130,46 @@ Closed:
 - The B1 RTL patches, the ECO stages of both levels, the gate count, the
   equivalence proofs, the empty XOR of the base layers and the frozen
   comparison against A0 at both levels.
+- B1 slice sign-off: SIGNOFF PASS with 29 checks, and every own check on the
+  B1 netlists of both levels (runs/signoff_b1).
+- make signoff runs both revisions: the B1 flow, proofs, XOR, both B1 whole
+  runs and the own checks on the B1 netlists (flow/checks.mk).
+- Hand-off views of both levels and both revisions (`make handoff`,
+  runs/handoff), listed with their use and what B1 changes in the
+  integration notes.
+- CI runs B1's bench and mutants at the top and the ECO stages with their
+  proofs beside A0's checks.
+- The A0 top's mutant survivor 7 (bit 9 of `CREDIT_HOLDS`) is caught by a
+  replayed credit burst, seen on a copy with the bit stuck. Sign-off's
+  mutant check on this bench catches all 30 top mutants (runs/mutants); the
+  table above keeps the 96.7% of the whole run before the test.
 
 Open:
 
-- B1 is not signed off: the top's whole B1 sign-off run
-  (`signoff/fdu_b1.toml`) has not been made, and the B1 slice's whole run did not finish (20 checks passed, the others had not reported).
+- The B1 top's slew: the change stretched three nets to the control spare
+  group, and 10 pins exceed 320 ps at SS (worst 639 ps behind an
+  allocator-group NOR2xp33). Two of the nets have a fix within the unused
+  spares, the third (`execute_q` from an INVxp33) has none yet
+  (runs/signoff_b1, `fdu-b1:electrical` in `signoff/pending`).
+- The B1 top's whole sign-off run. It ran out of memory at three jobs and
+  at two, and needs a swap file of about 16 GB on this machine
+  (runs/signoff_b1, `make_signoff_memory` in `signoff/pending`).
+- make signoff of both revisions would take about six and a half hours
+  against six (runs/signoff_timetable, `make_signoff_time`), and it has not
+  run from a clean checkout with B1 inside. Release 1.0 waits for it.
 - B1 lowers the top's worst hold at FF from +9.0 to +6.3 ps (flow's
-  extraction), on the scan hop out of the spare flop that moved to the AXI
-  clock leaf (runs/b1_eco).
-- `make signoff` does not yet carry B1, and a second top run of 182 minutes
-  after A0's would take it past six hours (runs/signoff_timetable).
-- Hand-off views for each level and revision (`make handoff`) and release
-  1.0 are not started.
+  extraction) and the flat hold from +7.6 to +6.4 ps, on the scan hop out
+  of the spare flop that moved to the AXI clock leaf (runs/b1_eco).
 - Global routing of the top ends with 223 tracks over the share that it
   holds back, each on an edge that still has free tracks; the router stops
   there (runs/top_congestion). Detailed routing then closes clean.
 - The four allocator arrays under `[[retimed]]` pair by name only once the
   RTL declares them as packed vectors, which the frozen RTL can't
   (runs/rtl_pairing).
+- The credit-hold check assumes that one burst from the same idle state
+  always adds the same count, which the interface does not state; the "set
+  wins" rule of `CREDIT_HOLD` can't be seen at the ports, so the bench
+  checks the cases on either side of the clear (runs/mutants).
 
 ## Layout of the repository
 
@@ -158,18 +198,27 @@ committed.
 
     make place          # both levels through detailed placement
     make top_final      # both levels through routing and GDS
-    make signoff        # every level from scratch, sign-off and own checks
+    make b1             # B1: patched RTL, ECOs on the routed A0 levels, proofs, XOR
+    make handoff        # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels and revisions
+    make signoff        # both revisions from scratch, sign-off and own checks
     make ci             # the landing checks
     make pictures       # pictures of the routed levels and the congestion map
-    make b1             # B1: patched RTL, ECOs on the routed A0 levels, proofs, XOR
 
-`make signoff` takes about 200 minutes and up to 43 GB for the top's
-sign-off run, so run nothing large beside it (runs/signoff_timetable).
+`make signoff` runs A0 and B1. A0 alone took about 200 minutes, with up to
+43 GB for the top's sign-off run, so run nothing large beside it
+(runs/signoff_timetable). B1's top run needs about 50 GB, more than this
+47 GB machine has, so give the machine a swap file of about 16 GB first
+(runs/signoff_b1). Both revisions together should take about six and a half
+hours. `make handoff` writes into `build/handoff/REV/LEVEL`; the integration
+notes list each view.
 
-The test command, which CI runs, is `make ci`. It runs
-`signoff run --only lock,design,bench,coverage,mutants` at both levels beside the
-flow, the flow at full size through routing at both levels,
-`signoff run --early` on each placed level, the floorplan and scan target
-check, the equivalence proof of each level's routed netlist, and the landing
-rules on the routed levels. In a fresh clone of commit 5547906 it passed in
-30 minutes at four threads.
+The test command, which CI runs, is `make ci`. It runs `signoff run --only
+lock,design,bench,coverage,mutants` on A0 at both levels and `--only
+lock,design,bench,mutants` on B1 at the top, the flow at full size through
+routing at both levels, `signoff run --early` on each placed level, the
+floorplan and scan target check, the equivalence proof of each level's
+routed netlist, the landing rules on the routed levels, and `make b1`. Only
+one top-level mutant check runs at a time, because each builds a proof model
+of up to 19 GB. In a fresh clone of commit 2a582c7 with an empty home folder
+it passed in 95 minutes at four threads. The machine held at most 32 GB in
+its first hour, before another run shared the machine.
