@@ -34,13 +34,13 @@ spare OR2.
      - Top
    * - Spare cells used (at most 30)
      - 8 (INV and AND2 in each sub-table)
-     - 12 (10 gates and 2 flops)
+     - 14 (12 gates and 2 flops)
    * - Cells added, removed, moved, resized
      - 0, 0, 0, 0
      - 0, 0, 0, 0
    * - Nets touched / other nets rerouted
      - 20 / 0
-     - 24 / 0
+     - 27 / 0
    * - Router violations after fill
      - 0
      - 0
@@ -106,23 +106,51 @@ hold figures.
      - 42.9
    * - Top, whole level
      - 107.8
-     - 107.6
+     - 105.2
      - 9.0
-     - 6.3
+     - 8.2
    * - Top, touched
      - 116.0
-     - 115.1
+     - 115.2
      - 11.3
-     - 6.3
+     - 8.2
 
 The slice's decide loop keeps 109 ps, so the 80 ps that A0 held back for this
 change was enough. At the top the worst hold path is new. The spare flop that
 became ``write_data_q[2]`` stays on its scan chain, and now launches from the
 AXI clock leaf about 58 ps before the core leaf of the next flop on the chain
-(``u_allocator/entry_id[0][3][22]``), which leaves 6.3 ps at FF. The spare
-inverters that could have added delay there are used to buffer
-``axi_wdata[2]`` on its 160 um run from the pin. The slack stays positive,
-but it is 2.7 ps below A0's, and we list it as a weakness of the change.
+(``u_allocator/entry_id[0][3][22]``), which leaves 8.2 ps at FF (6.3 ps in
+the first version of the change, before the rerouting described under "Slew
+at the top"). The spare inverters that could have added delay there are
+used to buffer ``axi_wdata[2]`` on its 160 um run from the pin. The slack
+stays positive, but it is 0.8 ps below A0's, and we list it as a weakness of
+the change.
+
+Slew at the top
+---------------
+
+A partial sign-off run of the first top change failed the electrical check
+with 10 pins over the 320 ps slew limit at SS (runs/signoff_b1). The three
+nets had been stretched to the control unit's spare group: the allocator
+group's NOR2xp33 drove about 60 um back to the AO22 (639 ps), the QN of
+``credit_hold_event`` drove 98 um to the AOI21 (350 ps), and the INVxp33
+that makes ``execute_q`` drove 33 um to the AND2x2 (331 ps). The second
+version (``flow/eco/b1_fdu.tcl``) uses two more spares and changes no
+function:
+
+* the allocator group's OR2x2, with both inputs on the NOR2's output, drives
+  the long wire;
+* the AOI21 takes ``~credit_hold_event`` from ``net1763``, the output of the
+  BUFx3 that already buffers the flop's QN;
+* the control group's XOR2 makes ``execute_q`` from the flop's QN
+  (``u_control/_0622_``) against the tie-high net of the reset synchronizers
+  (``u_clock_reset/_035_``, 19 um away), since no stronger copy of
+  ``execute_q`` exists.
+
+The rerouted layout is proved equal to the patched RTL again, and the flow's
+timing of the SS corner reports no slew violator. On the flow's extraction
+the three pins now see 135, 137 and 58 ps, and the new wire from the QN of
+``execute_q`` 157 ps.
 
 Checks that failed on purpose
 -----------------------------

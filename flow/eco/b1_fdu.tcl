@@ -42,23 +42,37 @@ rewire {u_control/read_data_q\[2\]$_DFFE_PP_} D b1_read_data2_next
 # Credit hold flag
 # The next state is core_rst_n & (credit_hold_event | ~keep_n), where keep_n
 # is low while the flag is set and no clear comes (execute_q &
-# write_low_byte_q & select_q[2] & write_data_q[2]). The inputs are execute_q
-# (u_control/_1025_), ~write_low_byte_q (u_control/_0627_),
-# ~credit_hold_event (u_control/_0624_) and ~core_rst_n (net13117). The
-# control group has one NOR2, so the allocator group's gives
-# write_low_byte_q & write_data_q[2].
-rewire spare_control_gate2 A {u_control/_1025_}
+# write_low_byte_q & select_q[2] & write_data_q[2]). The inputs are
+# ~execute_q (u_control/_0622_), ~write_low_byte_q (u_control/_0627_),
+# ~credit_hold_event (net1763) and ~core_rst_n (net13117). The control group
+# has one NOR2, so the allocator group's gives write_low_byte_q &
+# write_data_q[2].
+#
+# execute_q's own INVxp33 (u_control/_1025_) can't take the 33 um to this
+# group within the slew limit, so the group's XOR2 inverts the flop's QN
+# against the tie-high net of the reset synchronizers (u_clock_reset/_035_),
+# 19 um away. The allocator group's NOR2xp33 can't drive the 60 um back
+# either, so its OR2x2, both inputs joined, takes the long wire, and
+# ~credit_hold_event comes from the BUFx3 that buffers the flop's QN, since
+# the QN lies 98 um away.
+rewire spare_control_gate8 A {u_control/_0622_}
+rewire spare_control_gate8 B {u_clock_reset/_035_}
+rewire spare_control_gate8 Y b1_execute
+rewire spare_control_gate2 A b1_execute
 rewire spare_control_gate2 B b1_status_credit_hold
 rewire spare_control_gate2 Y b1_credit_hold_read
 rewire spare_allocator_gate1 A {u_control/_0627_}
 rewire spare_allocator_gate1 B $write_data_n
-rewire spare_allocator_gate1 Y b1_credit_hold_clear_data
+rewire spare_allocator_gate1 Y b1_credit_hold_clear_near
+rewire spare_allocator_gate3 A b1_credit_hold_clear_near
+rewire spare_allocator_gate3 B b1_credit_hold_clear_near
+rewire spare_allocator_gate3 Y b1_credit_hold_clear_data
 rewire spare_control_gate7 A1 b1_credit_hold_read
 rewire spare_control_gate7 A2 b1_credit_hold_clear_data
 rewire spare_control_gate7 B1 $credit_hold_n
 rewire spare_control_gate7 B2 $credit_hold_n
 rewire spare_control_gate7 Y b1_credit_hold_keep_n
-rewire spare_control_gate4 A1 {u_control/_0624_}
+rewire spare_control_gate4 A1 net1763
 rewire spare_control_gate4 A2 b1_credit_hold_keep_n
 rewire spare_control_gate4 B net13117
 rewire spare_control_gate4 Y b1_credit_hold_next
