@@ -32,11 +32,11 @@ proved equal to the patched RTL, and leave every layer below M1 unchanged
 (commit 4e1dce4, runs/signoff_b1). The B1 top has no whole run yet: two
 attempts ran out of the machine's 47 GB, because the run's main process
 holds 30 GB and its mutant proofs take up to 19 GB more, so it needs a swap
-file of about 16 GB or a larger machine. A partial run of the B1 top passes
-slack, routing, frozen and placement but fails the slew limit on three nets
-that the top's change stretched to its spare groups (639 ps against 320 at
-worst), and the fix is planned there. Every own check passes on the B1
-netlists. make signoff now runs both revisions, and by the runs so far it
+file of about 16 GB or a larger machine. A partial run of the B1 top found
+three nets over the slew limit that the top's change had stretched to its
+spare groups, and the change now drives them through spare cells of their
+own; the partial run then passed electrical, slack, frozen and placement.
+Every own check passes on the B1 netlists. make signoff now runs both revisions, and by the runs so far it
 would take about six and a half hours against the six allowed. Both misses
 stand in `signoff/pending`. Release 1.0 is not declared.
 
@@ -89,18 +89,18 @@ metal alone (runs/b1_eco).
 
 | Figure | Slice | Top |
 |---|---|---|
-| Spare cells used (at most 30) | 8 | 12, both spare flops among them |
+| Spare cells used (at most 30) | 8 | 14, both spare flops among them |
 | Cells added, removed, moved, resized | 0 | 0 |
-| Nets touched / other nets rerouted | 20 / 0 | 24 / 0 |
-| Setup / hold after the change, flow's extraction | +52.4 / +6.9 ps | +107.6 / +6.3 ps |
+| Nets touched / other nets rerouted | 20 / 0 | 27 / 0 |
+| Setup / hold after the change, flow's extraction | +52.4 / +6.9 ps | +105.2 / +8.2 ps |
 | Equivalence with the resynthesized patched RTL | proved | proved, with the two spare flops mapped to their registers' names |
 | XOR of every layer below M1 against A0 | empty | empty |
 | Frozen comparison against A0 (sign-off) | 6 of 6 items | 6 of 6 items |
 | Whole sign-off run | SIGNOFF PASS, 29 checks, setup +48.1 ps, hold +7.5 ps, mutants 93.3% and 100% (commit 4e1dce4) | not made, out of memory twice (runs/signoff_b1) |
-| Slew at SS, sign-off's electrical check | pass | fail: 10 pins over 320 ps, worst 639 ps (partial run, commit 2a582c7) |
+| Slew at SS, sign-off's electrical check | pass | pass (partial run, commit e2a43ad); the first version had 10 pins over 320 ps |
 
 Across both levels, the B1 steps of make signoff, each run on its own on the
-final B1 netlists, give a flat setup and hold of +52.4 and +6.4 ps in the
+final B1 netlists, give a flat setup and hold of +52.4 and +7.6 ps in the
 functional mode, a clock insertion of 555.1 ps with 44.9 ps of skew, and an
 SLVT share of 5.1%. Scan shift passes through all 8 and 16 chains and the
 four-state runs pass at RTL and on both netlists (runs/signoff_b1).
@@ -146,20 +146,15 @@ Closed:
 
 Open:
 
-- The B1 top's slew: the change stretched three nets to the control spare
-  group, and 10 pins exceed 320 ps at SS (worst 639 ps behind an
-  allocator-group NOR2xp33). Two of the nets have a fix within the unused
-  spares, the third (`execute_q` from an INVxp33) has none yet
-  (runs/signoff_b1, `fdu-b1:electrical` in `signoff/pending`).
 - The B1 top's whole sign-off run. It ran out of memory at three jobs and
   at two, and needs a swap file of about 16 GB on this machine
   (runs/signoff_b1, `make_signoff_memory` in `signoff/pending`).
 - make signoff of both revisions would take about six and a half hours
   against six (runs/signoff_timetable, `make_signoff_time`), and it has not
   run from a clean checkout with B1 inside. Release 1.0 waits for it.
-- B1 lowers the top's worst hold at FF from +9.0 to +6.3 ps (flow's
-  extraction) and the flat hold from +7.6 to +6.4 ps, on the scan hop out
-  of the spare flop that moved to the AXI clock leaf (runs/b1_eco).
+- B1 lowers the top's worst hold at FF from +9.0 to +8.2 ps on the flow's
+  extraction, on the scan hop out of the spare flop that moved to the AXI
+  clock leaf; the flat hold stays at +7.6 ps (runs/b1_eco).
 - Global routing of the top ends with 223 tracks over the share that it
   holds back, each on an edge that still has free tracks; the router stops
   there (runs/top_congestion). Detailed routing then closes clean.
