@@ -106,6 +106,9 @@ The B1 top has therefore no whole sign-off run yet. What stands for it:
 * the checks of the two stopped runs that reported before the stop, all
   passed: lock, rebuilt, size, structure, design, frozen (6 of 6 items),
   equiv and placement;
+* the partial runs below: electrical, slack, parasitics, corners, frozen and
+  placement pass on the second version of the change, and routing passed on
+  the first;
 * the B1 function runs at the top with the bench before the credit replay,
   bench and mutants (30 of 30, control 20 of 20, runs/mutants);
 * the proof of the ECO netlist against the resynthesized patched RTL, the
@@ -185,7 +188,7 @@ control unit's spare group, whose cells sit at x = 82 to 87 um, y = 159 um:
    * - Net
      - Driver and new wire
      - Slew at SS
-     - Fix for the next run
+     - Fix
    * - ``b1_credit_hold_clear_data``
      - NOR2xp33 of the allocator's spare group, about 60 um to the AO22
      - 639 ps
@@ -200,10 +203,9 @@ control unit's spare group, whose cells sit at x = 82 to 87 um, y = 159 um:
      - INVxp33 ``u_control/_3044_`` at (115.9, 162.0) um, about 33 um to the
        AND2x2, beside two clock-gate enables and an AND3
      - 331 ps
-     - not settled: no stronger copy of ``execute_q`` exists, so the AND2x2
-       has to be fed otherwise, for example from the flop's QN
-       (``u_control/_0622_``) through a NOR2 of the spare groups with the
-       other terms regrouped
+     - no stronger copy of ``execute_q`` exists, so the AND2x2 is fed
+       from the flop's QN (``u_control/_0622_``) through a spare that
+       inverts it
 
 The second version of the change (commit e2a43ad, runs/b1_eco) makes the
 first two fixes and, for the third, inverts the flop's QN in the control
