@@ -150,7 +150,10 @@ function:
 The rerouted layout is proved equal to the patched RTL again, and the flow's
 timing of the SS corner reports no slew violator. On the flow's extraction
 the three pins now see 135, 137 and 58 ps, and the new wire from the QN of
-``execute_q`` 157 ps.
+``execute_q`` 157 ps. The XOR2 puts a functional load on the tie-high net
+that holds the AXI4-Lite reset synchronizer's set pins inactive. That net
+stays constant, and the four-state and scan runs pass, but no whole run's
+crossings check has judged it yet.
 
 Checks that failed on purpose
 -----------------------------
