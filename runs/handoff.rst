@@ -64,6 +64,12 @@ the models, delays and checks move by at most 12 ps at the top (setup of
 ``axi_wvalid`` at SS) and 9 ps at the slice (clock to ``ret_id`` at SS), and
 ``axi_wdata[2]`` gains a setup and a hold arc.
 
+After the second version of the B1 top change (commit e2a43ad), ``make
+handoff`` rewrote only the B1 top's views, in 74 s. Its LEF still differs
+from A0's only near ``axi_wdata[2]`` (ten lines of obstructions). The
+comparison of the timing models above was made on the first version and
+was not repeated.
+
 Not checked
 -----------
 
