@@ -152,8 +152,8 @@ timing of the SS corner reports no slew violator. On the flow's extraction
 the three pins now see 135, 137 and 58 ps, and the new wire from the QN of
 ``execute_q`` 157 ps. The XOR2 puts a functional load on the tie-high net
 that holds the AXI4-Lite reset synchronizer's set pins inactive. That net
-stays constant, and the four-state and scan runs pass, but no whole run's
-crossings check has judged it yet.
+stays constant, the four-state and scan runs pass, and sign-off's crossings
+and structure checks pass on this layout (runs/signoff_b1).
 
 Checks that failed on purpose
 -----------------------------

@@ -106,9 +106,9 @@ The B1 top has therefore no whole sign-off run yet. What stands for it:
 * the checks of the two stopped runs that reported before the stop, all
   passed: lock, rebuilt, size, structure, design, frozen (6 of 6 items),
   equiv and placement;
-* the partial runs below: electrical, slack, parasitics, corners, frozen and
-  placement pass on the second version of the change, and routing passed on
-  the first;
+* the partial runs below: electrical, slack, parasitics, corners, frozen,
+  placement, routing, structure and crossings pass on the second version
+  of the change;
 * the B1 function runs at the top with the bench before the credit replay,
   bench and mutants (30 of 30, control 20 of 20, runs/mutants);
 * the proof of the ECO netlist against the resynthesized patched RTL, the
@@ -219,3 +219,8 @@ removed::
    FAIL  electrical   13 of 14 items passed, 1103 s
            fail pending/*: nothing fails under the pending row fdu-b1:electrical: remove the row
    PASS  slack        42 of 42 items passed, 1107 s
+   PASS  routing      6 of 6 items passed, 1985 s
+
+A further ``--only crossings,structure`` run on the same layout passed both
+(3 of 3 and 7 of 7 items), so the XOR2's load on the synchronizers' tie-high
+net raises no crossing.

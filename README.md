@@ -35,7 +35,8 @@ holds 30 GB and its mutant proofs take up to 19 GB more, so it needs a swap
 file of about 16 GB or a larger machine. A partial run of the B1 top found
 three nets over the slew limit that the top's change had stretched to its
 spare groups, and the change now drives them through spare cells of their
-own; the partial run then passed electrical, slack, frozen and placement.
+own; partial runs then passed electrical, slack, frozen, placement,
+routing, structure and crossings.
 Every own check passes on the B1 netlists. make signoff now runs both
 revisions, and by the runs so far it would take about six and a half hours
 against the six allowed. Both misses stand in `signoff/pending`. Release 1.0
