@@ -221,6 +221,13 @@ removed::
    PASS  slack        42 of 42 items passed, 1107 s
    PASS  routing      6 of 6 items passed, 1985 s
 
+The slack check gives +121.2 ps of setup at SS and +3.8 ps of hold at FF,
+against +121.2 and +8.4 ps for A0. The worst hold path is the scan hop from
+``spare_control_flop0``, now ``write_data_q[2]`` on the AXI4-Lite clock
+leaf, into ``u_allocator/entry_id[0][3][22]``, which the flow's extraction
+puts at +8.2 ps (runs/b1_eco). It meets with the 8 ps hold uncertainty
+inside, and it is the smallest margin of either revision.
+
 A further ``--only crossings,structure`` run on the same layout passed both
 (3 of 3 and 7 of 7 items), so the XOR2's load on the synchronizers' tie-high
 net raises no crossing.

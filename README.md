@@ -100,6 +100,7 @@ metal alone (runs/b1_eco).
 | Frozen comparison against A0 (sign-off) | 6 of 6 items | 6 of 6 items |
 | Whole sign-off run | SIGNOFF PASS, 29 checks, setup +48.1 ps, hold +7.5 ps, mutants 93.3% and 100% (commit 4e1dce4) | not made, out of memory twice (runs/signoff_b1) |
 | Slew at SS, sign-off's electrical check | pass | pass (partial run, commit e2a43ad); the first version had 10 pins over 320 ps |
+| Setup at SS / hold at FF, sign-off's slack check | +48.1 / +7.5 ps (whole run) | +121.2 / +3.8 ps (partial run, commit e2a43ad) |
 
 Across both levels, the B1 steps of make signoff, each run on its own on the
 final B1 netlists, give a flat setup and hold of +52.4 and +7.6 ps in the
@@ -154,9 +155,12 @@ Open:
 - make signoff of both revisions would take about six and a half hours
   against six (runs/signoff_timetable, `make_signoff_time`), and it has not
   run from a clean checkout with B1 inside. Release 1.0 waits for it.
-- B1 lowers the top's worst hold at FF from +9.0 to +8.2 ps on the flow's
-  extraction, on the scan hop out of the spare flop that moved to the AXI
-  clock leaf; the flat hold stays at +7.6 ps (runs/b1_eco).
+- B1 lowers the top's worst hold at FF from +8.4 to +3.8 ps in sign-off's
+  slack check (partial run, commit e2a43ad), and from +9.0 to +8.2 ps on the
+  flow's extraction, on the scan hop out of the spare flop that moved to the
+  AXI clock leaf into `u_allocator/entry_id[0][3][22]`. The flat hold stays
+  at +7.6 ps. It meets, with the 8 ps hold uncertainty inside, but it is
+  the smallest margin of the design (runs/b1_eco, runs/signoff_b1).
 - Global routing of the top ends with 223 tracks over the share that it
   holds back, each on an edge that still has free tracks; the router stops
   there (runs/top_congestion). Detailed routing then closes clean.
