@@ -263,7 +263,7 @@ checksums are equal.
 
 The SDC files are not the ones in ``constraints/``. Those are written for the
 flow: they find the AXI4-Lite clock gate by a query, and they count the port
-budgets from the mean clock arrival at the registers through a helper from
+budgets from the mean clock arrival at the registers through a procedure from
 the sign-off installation, which needs the routed clock tree. For the
 hand-off we read them on the routed level with the slow and fast corners
 loaded, as the final stage of the flow has them, read the SPEF, propagate the
@@ -272,7 +272,7 @@ output pin for ``axi_clk`` and the register whose clock arrives nearest the
 mean (``-reference_pin``, for example
 ``u_collector/second_id[2][6]$_DFF_P_/CLK`` in the A0 top's functional
 mode), and it contains ``set_propagated_clock``. Timing the netlist with it
-and its SPEF gives the port budgets of "Port timing" without any helper. The
+and its SPEF gives the port budgets of "Port timing" without that procedure. The
 driving cells are written without a library name, so that they bind to the
 corner that is loaded.
 

@@ -97,9 +97,8 @@ A third attempt, at two jobs with a 24 GB swap file on the machine so that
 the idle main process can give up pages, was stopped after one minute: the
 slice rerun above had emptied the slice's sign-off folder, whose report the
 top's run reads for the slice's power and layout checks. It was not started
-again, because the top run and a CI run of the landing could not share the
-memory, and a top run of about three hours would have ended after the
-session.
+again, because the top run and a CI run could not share the memory, and
+no time was left for a top run of about three hours.
 
 The B1 top has therefore no whole sign-off run yet. What stands for it:
 
