@@ -67,6 +67,22 @@ cells. The two survivors are A0's slice survivors 4 and 7 (runs/mutants).
 The contention test ran with the credit replay (``credit replay: 6 bursts
 of 365 holds each``).
 
+The ``make signoff`` of commit 92cfc72, in a fresh clone with an empty build
+folder (runs/signoff_timetable), rebuilt the B1 slice from the routed A0
+slice and ran its whole run again, at six jobs beside the A0 slice's run.
+It took 46.5 minutes and ended::
+
+   PASS  bench        7 of 7 items passed, 1843 s
+   PASS  gatesim      8 of 8 items passed, 2661 s
+   PASS  drc          3 of 3 items passed, 2766 s
+   PASS  mutants      2 of 2 items passed, 2784 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS fdu_slice-b1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The lock check had no lock to compare with in a clone outside the
+project's workspace, so it counts 28 passed checks against 29; its recorded
+figures equal the ones above, and runs/signoff.csv did not change.
+
 Top
 ---
 

@@ -112,3 +112,117 @@ GB) met. At two jobs the B1 top run also ran out, after 38 minutes, with
 the main process at 30.1 GB and two proof processes at 14.4 and 4.5 GB, so
 the B1 top run needs a swap file of about 16 GB on this machine, or a larger
 machine, at any job count that ends within the time.
+
+Both revisions from a clean checkout
+------------------------------------
+
+``make signoff THREADS=4 TOP_SIGNOFF_JOBS=4 SIGNOFF_OPTIONS=--record`` ran
+in a fresh clone of commit 92cfc72 with an empty build folder, from 13:01
+UTC on 2026-12-26, with 40 GB of swap files on the machine (56 GB from
+15:07). It rebuilt both levels of both revisions from the RTL, made the B1
+ECO stages, records, proofs and XOR, ran both slice runs and the A0 top run,
+and ran every own check of both revisions. Every step that ended passed.
+The B1 top run did not end: it was started beside the A0 top run to try the
+two side by side, and stopped (below). ``ir_split`` ran by its own mark once
+the A0 top run had ended, at minute 233, and ``b1_ir_split`` did not run.
+The table is the output of ``scripts/signoff_timetable.py`` for the step
+marks, copied as it was printed; its memory is the machine's memory in use,
+swap not counted.
+
+.. code-block:: text
+
+   make signoff: 233.3 min, machine memory in use at most 47.2 GB
+
+   step               result start min length min step peak GB machine peak GB
+   slice_flow         PASS         0.0        0.8          0.7             1.8
+   top_flow           PASS         0.8        4.3          2.6            16.5
+   slice_signoff      PASS         0.8       47.8          9.1            19.1
+   top_signoff        PASS        48.6      173.7         46.0            47.2
+   slice_scan_shift   PASS         0.8        0.2          0.0             3.1
+   slice_four_state   PASS         1.1        0.1          0.4             5.7
+   four_state_rtl     PASS         1.2        0.0          0.0             0.0
+   floorplan_check    PASS         5.2        0.1          0.1            10.2
+   vt_check           PASS         5.3        0.0          0.0             0.0
+   eco_taps           PASS         5.3        0.1          0.1            11.1
+   flat_timing        PASS         5.4       11.2          5.4            17.2
+   clock_check        PASS        16.6        0.0          0.0             0.0
+   top_scan_shift     PASS        16.6        0.7          1.0            12.9
+   top_four_state     PASS        17.2        0.2          1.2            12.9
+   ir_split           PASS       233.3        0.0          0.0             0.0
+   b1_slice_flow      PASS         0.8        0.3          0.4             5.7
+   b1_top_flow        PASS         5.2        1.2          2.3            13.5
+   b1_slice_signoff   PASS         1.2       46.5          8.2            19.1
+   b1_record          PASS        17.4        0.8          1.2            15.9
+   b1_equiv           PASS        18.3        0.5          2.0            16.5
+   b1_xor             PASS        18.8        4.1          2.3            14.1
+   b1_slice_scan_shift PASS        22.8        0.2          0.0            10.2
+   b1_slice_four_state PASS        23.0        0.1          0.2            10.3
+   b1_four_state_rtl  PASS        23.1        0.0          0.0             0.0
+   b1_vt_check        PASS        23.1        0.1          0.0             0.0
+   b1_flat_timing     PASS        23.2       11.9          5.4            19.1
+   b1_clock_check     PASS        35.1        0.0          0.0            10.2
+   b1_top_scan_shift  PASS        35.1        0.5          1.8            11.4
+   b1_top_four_state  PASS        35.6        0.1          0.0             0.0
+
+   peak memory of the checks inside the sign-off runs, in GB (first rows)
+     top_signoff:mutants                    27.2
+     top_signoff:routing                     9.1
+     top_signoff:timing                      8.6
+     top_signoff:activity                    5.8
+     top_signoff:gatesim                     4.8
+     b1_slice_signoff:timing                 4.7
+
+The two slice runs, side by side with each other and with the own checks of
+both revisions, took 47 minutes each, against 17 for the A0 slice alone:
+two runs of six jobs and the checks' simulator builds shared 15 cores. All
+own checks ended within the first 36 minutes.
+
+Four jobs in a top run
+~~~~~~~~~~~~~~~~~~~~~~
+
+The A0 top run at four jobs took 173.7 minutes, against 182.5 at two jobs
+(commit 0b3a4f2). For its first 79 minutes it was alone on the machine, and
+the processors were 13% busy on average (vmstat every 30 s), about two of
+the 15 cores: most of the time the run waits on one process at a time, its
+main process or one simulator build, so more jobs hardly shorten it. Its
+mutant check took 27.2 GB at four jobs, against 13.9 GB at two, and the
+main process held 27 GB, so four jobs only fit with swap.
+
+Both top runs side by side
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At minute 127 the make was stopped with the A0 top run left going, and the
+B1 top step was started beside it by a second make call in the same clone
+(``make -o build/checks/done/top_signoff build/checks/done/b1_top_signoff
+TOP_SIGNOFF_JOBS=4``), with 56 GB of swap. The two main processes, 27 and
+30 GB, don't fit the 47 GB machine together: swap held up to 34.6 GB, and
+over the 82 minutes of overlap pages moved in and out at 25 MB/s on average
+and up to 257 MB/s. In those 82 minutes the B1 run passed 6 checks (lock
+N/A, rebuilt, size, structure, design, frozen 6 of 6 items, equiv) and
+judged 10 of its 286 DRC windows; A0's run, alone, had passed 7 checks and
+judged 10 windows at the same age. Its first checks took 1.2 to 2 times as
+long as A0's alone (design 172 against 109 s, equiv 1,850 against 945 s).
+The B1 run was stopped at 16:30 on an estimate that it could not end
+within the session; that estimate, made from the checks passed rather than
+from the windows judged, was too pessimistic: at the pace of its windows it
+might have ended at about 18:30. The A0 run, which shared the machine for 82 of its 174
+minutes, still ended sooner than its run alone at two jobs.
+
+So side by side the two top runs slow each other, but not by half, and
+this is the one way left to bring make signoff within six hours: about 48
+minutes to the end of the slice runs, then both top runs together. The
+figures above don't settle whether that fits: with each top run 1.2 to 2
+times slower side by side than alone, the whole would take 4.3 to 6.8
+hours. It has not been measured to the end.
+
+Where make signoff stands
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One after the other, both revisions would take about 48 minutes to the end
+of the slice runs, 174 for the A0 top run and about 180 for the B1 top run:
+about 6.7 hours against the six allowed. Three jobs in a top run ran out of
+memory, and four jobs with swap took 173.7 against 182.5 minutes, because
+the run keeps about two cores busy. The side-by-side run above was stopped
+before it showed its length. The item stays in signoff/pending. What limits
+it is the length of one top run, about three hours whatever its job count,
+and its main process of 27 to 30 GB.

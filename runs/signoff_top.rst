@@ -163,3 +163,35 @@ The own checks of the same run, on the final netlists of both levels::
 
 The clock check judges no clock slew, because the constraints set no
 clock-path transition limit; sign-off's clocks check read 24.6 ps at most.
+
+Whole run with the credit replay, commit 92cfc72
+------------------------------------------------
+
+The next ``make signoff`` (``THREADS=4 TOP_SIGNOFF_JOBS=4
+SIGNOFF_OPTIONS=--record``, a fresh clone of commit 92cfc72 with an empty
+build folder, runs/signoff_timetable) ran the top's whole run with the
+bench that replays a credit burst (runs/mutants). It took 173.7 minutes at
+four jobs, 82 of them beside a B1 top run, and ended::
+
+   PASS  rtl          7 of 7 items passed, 6982 s
+   PASS  slack        42 of 42 items passed, 7284 s
+   PASS  ir           2 of 2 items passed, 7406 s
+   PASS  mutants      2 of 2 items passed, 9702 s
+   PASS  routing      6 of 6 items passed, 9759 s
+   PASS  drc          3 of 3 items passed, 10246 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 27 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fdu-a0: 30 passed; not applicable: lock, frozen, antenna, record
+
+The recorded figures are the same as those of commit 0b3a4f2, and
+runs/signoff.csv did not change: setup +121.2 ps at SS, hold +8.4 ps at FF,
+static drop 1.505%, clock latency 499 ps and skew 33 ps, 1,047 mW on the
+workload, 95,758 synthesized and 125,027 placed cells. The mutant check now
+catches 30 of 30 mutants and 20 of 20 control ones (100% and 100%, against
+96.7% and 100% before the credit replay). The bench check ran 12 tests, the
+contention test among them. The rtl check rested 30 of 57,296 compare
+points on random cycles (10 of 57,273 at commit 0b3a4f2). DRC judged 286 of
+the die's 1,428 windows. Every own check of both levels passed in the same
+make signoff, with the figures of commit 0b3a4f2.
