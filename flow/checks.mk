@@ -103,7 +103,10 @@ eco_taps:
 # built files run beside the long sign-off runs. A top's run reads its slice
 # run's power, so it starts after it. The two slice runs go side by side
 # first, then the two top runs one after the other: each top run holds about
-# 28 GB in its main process, and two would not fit the machine. The own
+# 28 GB in its main process, and two would not fit the machine. With
+# TOP_SIDE_BY_SIDE=1 the B1 top run starts without waiting for A0's; that
+# needs a swap file of about 56 GB on this machine and has not been measured
+# to the end (runs/signoff_timetable). The own
 # checks of each revision run one after another, to keep memory free for the
 # top runs. The simulations take the final netlists.
 SIGNOFF_SUMMARY = $(CHECKS)/signoff_summary.txt
@@ -150,7 +153,8 @@ after_ir_split = slice_signoff top_signoff
 after_b1_slice_flow = slice_flow
 after_b1_top_flow = top_flow b1_slice_flow
 after_b1_slice_signoff = b1_slice_flow
-after_b1_top_signoff = b1_top_flow b1_slice_signoff top_signoff
+TOP_SIDE_BY_SIDE ?= 0
+after_b1_top_signoff = b1_top_flow b1_slice_signoff $(if $(filter 1,$(TOP_SIDE_BY_SIDE)),,top_signoff)
 after_b1_record = b1_top_flow top_four_state
 after_b1_equiv = b1_record
 after_b1_xor = b1_equiv
