@@ -201,6 +201,56 @@ not exist.
      - 
      - 
      - 0c09b0d
+   * - make signoff, both revisions, A0 slice
+     - slice
+     - whole sign-off
+     - +47.9
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 2,332
+     - 92cfc72
+   * - make signoff, both revisions, A0 top
+     - top
+     - whole sign-off, four jobs
+     - +121.2
+     - 0
+     - +8.4
+     - 223
+     - 0
+     - 16,392
+     - 92cfc72
+   * - make signoff, both revisions, B1 slice
+     - slice
+     - whole sign-off
+     - +48.1
+     - 0
+     - +7.5
+     - 
+     - 0
+     - 2,332
+     - 92cfc72
+   * - make signoff, both revisions, B1 top
+     - top
+     - whole sign-off beside A0's, stopped after 82 min with 6 checks passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 92cfc72
+   * - signoff_b1, top, checks left
+     - top
+     - partial sign-off, 13 checks passed, DRC and LVS among them
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 92cfc72
 
 Records
 -------

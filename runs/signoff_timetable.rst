@@ -203,7 +203,7 @@ judged 10 of its 286 DRC windows; A0's run, alone, had passed 7 checks and
 judged 10 windows at the same age. Its first checks took 1.2 to 2 times as
 long as A0's alone (design 172 against 109 s, equiv 1,850 against 945 s).
 The B1 run was stopped at 16:30 on an estimate that it could not end
-within the session; that estimate, made from the checks passed rather than
+before 19:00, the time the machine had left; that estimate, made from the checks passed rather than
 from the windows judged, was too pessimistic: at the pace of its windows it
 might have ended at about 18:30. The A0 run, which shared the machine for 82 of its 174
 minutes, still ended sooner than its run alone at two jobs.
