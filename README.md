@@ -17,36 +17,39 @@ The picture is the routed top without its supply mesh and fill, made by
 rebuilds unchanged. The allocator is the dense area at the west end of the
 spine and the collector the one in its middle.
 
-**Status: A0 is signed off, B1 is not.** One `make signoff` from a clean
-checkout of commit 0b3a4f2, with an empty build folder, rebuilt both levels
-from the RTL to GDS and gave SIGNOFF PASS for the slice (28 checks) and for
-the top (30 checks), and every own check passed in the same run
-(runs/signoff_top, runs/signoff_slice, runs/signoff_timetable). It took 200
-minutes on this machine. The A0 RTL is frozen at commit 6b01e1d. The bench
-has since gained a check of the credit-hold counter (commit 6a9799c), which
-the next whole A0 run will take in.
+**Status: A0 is signed off, B1 is not.** The latest `make signoff`, from a
+clean checkout of commit 92cfc72 with an empty build folder, rebuilt both
+levels of both revisions from the RTL to GDS, made the B1 changes on the
+routed A0 databases, and gave SIGNOFF PASS for the A0 slice (28 checks), the
+A0 top (30 checks) and the B1 slice (28 checks); every own check of both
+revisions passed in the same run (runs/signoff_timetable, runs/signoff_top,
+runs/signoff_b1). The A0 top's run now includes the bench's credit-hold
+check, and its mutant check catches 30 of 30 mutants. The A0 RTL is frozen
+at commit 6b01e1d.
 
 B1's metal-only changes are made on the routed A0 databases at both levels,
 proved equal to the patched RTL, and leave every layer below M1 unchanged
-(runs/b1_eco). The B1 slice's whole run gives SIGNOFF PASS with 29 checks
-(commit 4e1dce4, runs/signoff_b1). The B1 top has no whole run yet: two
-attempts ran out of the machine's 47 GB, because the run's main process
-holds 30 GB and its mutant proofs take up to 19 GB more, so it needs a swap
-file of about 16 GB or a larger machine. A partial run of the B1 top found
-three nets over the slew limit that the top's change had stretched to its
-spare groups, and the change now drives them through spare cells of their
-own; partial runs then passed electrical, slack, frozen, placement,
-routing, structure and crossings.
-Every own check passes on the B1 netlists. make signoff now runs both
-revisions, and by the runs so far it would take about six and a half hours
-against the six allowed. Both misses stand in `signoff/pending`. Release 1.0
-is not declared.
+(runs/b1_eco). The B1 top has no whole sign-off run that ended. Its run's
+main process holds 30 GB, so on this 47 GB machine it runs only with a swap
+file. In the make signoff above it was started beside the A0 top's run, to
+try the two side by side, and stopped after 82 minutes with 6 checks passed,
+on an estimate of its end that later proved too pessimistic. A partial run
+of the same clone then passed the checks that no B1 top run had yet
+reached: drc, lvs, grid, macros, power, ir, rtl, gatesim, coverage, sdc,
+clocks, constrained and exceptions. With the earlier partial runs and CI,
+every check of the top's whole run has passed on B1 in some run, except
+levels, goals and faults, which only a whole run makes (runs/signoff_b1).
+make signoff of both revisions, one top run after the other, takes about 6.7
+hours against the six allowed; side by side the top runs might fit, but
+that was not measured to the end. Both misses stand in `signoff/pending`.
+Release 1.0 is not declared.
 
 ## Targets and results, A0
 
 Slack in ps at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
 corner (FF) for hold, with 5% OCV and the specification's uncertainty.
-Every figure comes from that `make signoff` run (commit 0b3a4f2) unless the
+Every figure comes from that `make signoff` run (commit 92cfc72), whose
+figures equal those of the A0 run before it (commit 0b3a4f2), unless the
 row names another source.
 
 | Target | Limit | Result | Source |
@@ -71,9 +74,9 @@ row names another source.
 | Slice DRC / LVS | clean | clean (DRC on 36 sampled windows) | slice whole sign-off run |
 | Top DRC / LVS | clean | clean (DRC on 286 sampled windows) | top whole sign-off run |
 | Equivalence, last netlist against the RTL | proved | proved at both levels | sign-off equiv, `make equiv` |
-| RTL check | pass | pass, 10 of 57,273 points on random cycles, four allocator arrays listed as retimed | top whole sign-off run; runs/rtl_pairing |
+| RTL check | pass | pass, 30 of 57,296 points on random cycles, four allocator arrays listed as retimed | top whole sign-off run; runs/rtl_pairing |
 | Coverage, lines and branches | at least 90% | 100% / 100% at both levels | sign-off coverage |
-| Mutants caught, all / control | at least 85% and 70% | slice 93.3% and 100%, top 96.7% and 100% | sign-off mutants; runs/mutants |
+| Mutants caught, all / control | at least 85% and 70% | slice 93.3% and 100%, top 100% and 100% | sign-off mutants; runs/mutants |
 | Own checks seen to fail | every one | 13 planted faults caught | sign-off faults (2 of them only with `--release`) |
 
 Sizes: the slice synthesizes to 13,627 cells and the top to 95,758 (the
@@ -98,7 +101,7 @@ metal alone (runs/b1_eco).
 | Equivalence with the resynthesized patched RTL | proved | proved, with the two spare flops mapped to their registers' names |
 | XOR of every layer below M1 against A0 | empty | empty |
 | Frozen comparison against A0 (sign-off) | 6 of 6 items | 6 of 6 items |
-| Whole sign-off run | SIGNOFF PASS, 29 checks, setup +48.1 ps, hold +7.5 ps, mutants 93.3% and 100% (commit 4e1dce4) | not made, out of memory twice (runs/signoff_b1) |
+| Whole sign-off run | SIGNOFF PASS, setup +48.1 ps, hold +7.5 ps, mutants 93.3% and 100% (make signoff, commit 92cfc72; 29 checks with the lock at commit 4e1dce4) | none ended: out of memory twice without swap, stopped beside A0's run; every check but levels, goals and faults passed in partial runs (runs/signoff_b1) |
 | Slew at SS, sign-off's electrical check | pass | pass (partial run, commit e2a43ad); the first version had 10 pins over 320 ps |
 | Setup at SS / hold at FF, sign-off's slack check | +48.1 / +7.5 ps (whole run) | +121.2 / +3.8 ps (partial run, commit e2a43ad) |
 
@@ -123,9 +126,10 @@ Closed:
   floorplans, grids, scan chains stitched by location, the top's own trunk
   and H-tree, routing with no violation, and a GDS that a rebuild reproduces
   byte for byte.
-- A0 sign-off: one `make signoff` from a clean checkout with SIGNOFF PASS at
+- A0 sign-off: `make signoff` from a clean checkout with SIGNOFF PASS at
   both levels and every own check passing, with its timetable and peak
-  memory (runs/signoff_timetable).
+  memory, last at commit 92cfc72 with the credit-hold check in the bench
+  (runs/signoff_timetable).
 - Own checks registered as faults, each seen to fail on a planted bug
   (tests/faults, tests/cases).
 - Pictures of the routed levels and the top's congestion map (`make
@@ -133,8 +137,9 @@ Closed:
 - The B1 RTL patches, the ECO stages of both levels, the gate count, the
   equivalence proofs, the empty XOR of the base layers and the frozen
   comparison against A0 at both levels.
-- B1 slice sign-off: SIGNOFF PASS with 29 checks, and every own check on the
-  B1 netlists of both levels (runs/signoff_b1).
+- B1 slice sign-off: SIGNOFF PASS, last in the make signoff of commit
+  92cfc72, and every own check on the B1 netlists of both levels in the same
+  run (runs/signoff_b1).
 - make signoff runs both revisions: the B1 flow, proofs, XOR, both B1 whole
   runs and the own checks on the B1 netlists (flow/checks.mk).
 - Hand-off views of both levels and both revisions (`make handoff`,
@@ -144,17 +149,20 @@ Closed:
   proofs beside A0's checks.
 - The A0 top's mutant survivor 7 (bit 9 of `CREDIT_HOLDS`) is caught by a
   replayed credit burst, seen on a copy with the bit stuck. Sign-off's
-  mutant check on this bench catches all 30 top mutants (runs/mutants); the
-  table above keeps the 96.7% of the whole run before the test.
+  mutant check on this bench catches all 30 top mutants, in the whole run
+  of commit 92cfc72 too (runs/mutants, runs/signoff_top).
 
 Open:
 
 - The B1 top's whole sign-off run. It ran out of memory at three jobs and
-  at two, and needs a swap file of about 16 GB on this machine
-  (runs/signoff_b1, `make_signoff_memory` in `signoff/pending`).
-- make signoff of both revisions would take about six and a half hours
-  against six (runs/signoff_timetable, `make_signoff_time`), and it has not
-  run from a clean checkout with B1 inside. Release 1.0 waits for it.
+  at two without swap, and the run beside A0's, with swap, was stopped
+  after 82 minutes (runs/signoff_b1, `make_signoff_memory` in
+  `signoff/pending`). Every other check of it passed in partial runs.
+- make signoff of both revisions takes about 6.7 hours against six with the
+  top runs one after the other: each takes about three hours whatever its
+  job count. Side by side they slowed each other 1.2 to 2 times and were not
+  measured to the end (runs/signoff_timetable, `make_signoff_time`).
+  Release 1.0 waits for one make signoff with every run passing.
 - B1 lowers the top's worst hold at FF from +8.4 to +3.8 ps in sign-off's
   slack check (partial run, commit e2a43ad), and from +9.0 to +8.2 ps on the
   flow's extraction, on the scan hop out of the spare flop that moved to the
@@ -205,12 +213,14 @@ committed.
     make ci             # the landing checks
     make pictures       # pictures of the routed levels and the congestion map
 
-`make signoff` runs A0 and B1. A0 alone took about 200 minutes, with up to
-43 GB for the top's sign-off run, so run nothing large beside it
-(runs/signoff_timetable). B1's top run needs about 50 GB, more than this
-47 GB machine has, so give the machine a swap file of about 16 GB first
-(runs/signoff_b1). Both revisions together should take about six and a half
-hours. `make handoff` writes into `build/handoff/REV/LEVEL`; the integration
+`make signoff` runs A0 and B1. Up to the end of the A0 top run it took 222
+minutes at commit 92cfc72, with up to 46 GB for the top's sign-off run, so
+run nothing large beside it (runs/signoff_timetable). B1's top run needs
+about 50 GB, more than this 47 GB machine has, so give the machine a swap
+file of about 16 GB first (runs/signoff_b1). Both revisions together take
+about 6.7 hours. `TOP_SIGNOFF_JOBS` sets the jobs of each top run (two by
+default), and `TOP_SIDE_BY_SIDE=1` starts the B1 top run beside A0's, which
+needs about 56 GB of swap and has not been measured to the end. `make handoff` writes into `build/handoff/REV/LEVEL`; the integration
 notes list each view.
 
 The test command, which CI runs, is `make ci`. It runs `signoff run --only
