@@ -157,7 +157,8 @@ Open:
 - The B1 top's whole sign-off run. It ran out of memory at three jobs and
   at two without swap, and the run beside A0's, with swap, was stopped
   after 82 minutes (runs/signoff_b1, `make_signoff_memory` in
-  `signoff/pending`). Every other check of it passed in partial runs.
+  `signoff/pending`). Every check of it but levels, goals and faults passed
+  in partial runs.
 - make signoff of both revisions takes about 6.7 hours against six with the
   top runs one after the other: each takes about three hours whatever its
   job count. Side by side they slowed each other 1.2 to 2 times and were not
