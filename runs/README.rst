@@ -251,6 +251,36 @@ not exist.
      - 0
      - 
      - 92cfc72
+   * - signoff_b1, top, whole run (make signoff step run to its end)
+     - top
+     - whole sign-off, SIGNOFF PASS, 30 checks
+     - +121.2
+     - 0
+     - +3.8
+     - 
+     - 0
+     - 16,392
+     - 92cfc72
+   * - release, A0 slice
+     - slice
+     - release run, SIGNOFF PASS, 29 checks
+     - +47.9
+     - 0
+     - +7.5
+     - 
+     - 0
+     - 2,332
+     - 92cfc72
+   * - release, B1 slice
+     - slice
+     - release run, SIGNOFF PASS, 29 checks
+     - +48.1
+     - 0
+     - +7.5
+     - 
+     - 0
+     - 2,332
+     - 92cfc72
 
 Records
 -------
@@ -274,3 +304,4 @@ Records
 - Timetable of make signoff (signoff_timetable)
 - Whole sign-off runs of B1 (signoff_b1)
 - Hand-off views (handoff)
+- Release runs (release)

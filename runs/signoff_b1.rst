@@ -185,10 +185,90 @@ version of the change, which later commits rebuild unchanged:
   (runs/b1_eco), and every own check on the B1 netlists, last in the make
   signoff of commit 92cfc72.
 
-Only levels, goals and faults, which a whole run alone makes, have not run
-on the B1 top, and no run has said SIGNOFF PASS for it. The next whole run
-needs about 50 GB at two jobs: a swap file of about 16 GB on this 47 GB
-machine, or a larger one, and about three hours alone.
+Only levels, goals and faults, which a whole run alone makes, had then not
+run on the B1 top, and no run had said SIGNOFF PASS for it. The whole run
+below then did.
+
+Whole run
+~~~~~~~~~
+
+In the same clone of commit 92cfc72, on the build that its make signoff had
+made, the B1 top's step of that make signoff ran again on its own, with a
+second make call that leaves every other step's mark as the first call
+wrote it::
+
+   make build/checks/done/b1_top_signoff build/checks/done/b1_ir_split \
+        THREADS=4 TOP_SIGNOFF_JOBS=2 SIGNOFF_OPTIONS=--record
+
+It started at 19:57 UTC on 2026-12-26 with 40 GB of swap files on the
+machine (56 GB from 22:41), and ended after 15,483 s (258.1 minutes). It
+was not alone: the release runs of both slices ran beside it for its first
+95 minutes, and the A0 top's release run from minute 105 to its end
+(runs/release). The memory sampler gives the step 42.7 GB resident at most
+and the machine 47.1 GB; swap held up to 35 GB, most of it the idle pages
+of the two main processes. The run ended::
+
+   PASS  frozen       6 of 6 items passed, 410 s
+   PASS  equiv        6 of 6 items passed, 3356 s
+   PASS  rtl          7 of 7 items passed, 8662 s
+           note: not a full proof: 10 of 57277 compare points rest on 20000 random cycles (u_compactor.main_count[1], u_compactor.skid_count[1], u_control.current_evictions_q[2] and 7 more)
+   PASS  mutants      2 of 2 items passed, 13341 s
+   PASS  drc          3 of 3 items passed, 15391 s
+           note: the deck ran on 286 of the die's 1428 windows; --seed draws others
+           note: 757397 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fdu-b1: 30 passed; not applicable: lock, antenna, faults, record
+
+The other 23 checks passed too; the lock check had nothing to compare with
+in the clone, as in the slice's run. Its figures, now the fdu-b1 rows of
+runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - B1 top
+     - A0 top (commit 92cfc72)
+   * - Setup slack at SS
+     - +121.2 ps
+     - +121.2 ps
+   * - Hold slack at FF
+     - +3.8 ps
+     - +8.4 ps
+   * - Power on the workload
+     - 1,047.3 mW
+     - 1,047.3 mW
+   * - Static IR drop, top share
+     - 1.505%
+     - 1.505%
+   * - Synthesized cells of the patched RTL
+     - 97,258
+     - 95,758
+   * - Timed endpoints
+     - 82,212
+     - 82,208
+   * - Mutants caught, all / control
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
+   * - Cells added, removed, resized, moved against A0
+     - 0, 0, 0, 0 (goals of zero met)
+     - 
+   * - Nets rerouted against A0
+     - 27
+     - 
+
+The levels check read the B1 slice's whole run (SIGNOFF PASS) and counts
+204,325 cells over both levels. The own IR split that follows in the same
+make call gives 0.358% for the slice, 1.505% for the top and 1.864% in all
+(limit 3%). The hold of +3.8 ps is the scan hop out of the spare flop that
+became ``write_data_q[2]`` (below); it is the smallest margin of the design.
+
+With this run every step of the make signoff of commit 92cfc72 has passed
+from a clean checkout: both levels of both revisions are signed off.
 
 Own checks on the B1 netlists
 -----------------------------

@@ -226,3 +226,50 @@ the run keeps about two cores busy. The side-by-side run above was stopped
 before it showed its length. The item stays in signoff/pending. What limits
 it is the length of one top run, about three hours whatever its job count,
 and its main process of 27 to 30 GB.
+
+The B1 top step, run to its end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same clone, on the build of that make signoff, a second make call
+ran the two steps that had not ended, ``b1_top_signoff`` and
+``b1_ir_split``, and left the other steps' marks as they were. Both passed
+(runs/signoff_b1, "Whole run"), so every step of the make signoff of commit
+92cfc72 has now passed, though in two make calls and not in one within six
+hours. The table is the output of ``scripts/signoff_timetable.py`` for the
+two new marks and their memory samples, copied as it was printed; its first
+line names the two steps' span, not a whole make signoff.
+
+.. code-block:: text
+
+   make signoff: 258.1 min, machine memory in use at most 47.1 GB
+
+   step               result start min length min step peak GB machine peak GB
+   b1_top_signoff     PASS         0.0      258.1         42.7            47.1
+   b1_ir_split        PASS       258.1        0.0          0.0            26.8
+
+   peak memory of the checks inside the sign-off runs, in GB
+     b1_top_signoff:mutants                 13.9
+     b1_top_signoff:routing                  9.0
+     b1_top_signoff:activity                 5.4
+     b1_top_signoff:timing                   4.8
+     b1_top_signoff:gatesim                  4.0
+
+The B1 top run shared the machine for most of its 258 minutes: with the
+release runs of both slices (six jobs each, one after the other) for its
+first 95 minutes, and with the A0 top's release run at two jobs from minute
+105 to its end (runs/release). Swap held up to 35 GB of the 40 GB then on
+the machine, so 16 GB more were added at minute 164. From minute 105 on
+(vmstat every 30 s) the processors were 74% idle on average, and pages
+moved at about 7 MB/s each way on average and up to 235 MB/s.
+Against about 180 minutes alone, that is 1.4 times as long, inside the 1.2
+to 2 times measured before. The A0 release run beside it passed its ir
+check at 8,139 s, against 7,406 s in A0's whole run alone; its end is in
+runs/release.
+
+This is the best figure yet for the two top runs side by side. If both top
+runs took about 260 minutes together, as the B1 run did here, make signoff
+would take about 48 minutes to the end of the slice runs and about 5.1
+hours in all, within the six allowed, with about 56 GB of swap. It is an estimate from two runs that overlapped only in
+part, not a measured make signoff, so ``make_signoff_time`` stays in
+signoff/pending until a make signoff with ``TOP_SIDE_BY_SIDE=1`` is measured
+to its end.
