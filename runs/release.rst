@@ -1,0 +1,52 @@
+Release runs
+============
+
+``signoff run --release`` applies the release bars: an open item fails, the
+faults marked ``release = true`` run too, and the run's figures are compared
+with those that ``runs/signoff.csv`` records for the configuration (the
+``record`` check). It can't write the record itself, so a configuration
+needs one whole run with ``--record`` before its release run.
+
+Each run below ran in the fresh clone of commit 92cfc72 in which ``make
+signoff`` had rebuilt both levels of both revisions from an empty build
+folder (runs/signoff_timetable, "Both revisions from a clean checkout"), on
+that build, with its own ``--out`` folder. The clone sits outside the
+project's usual place, so the lock check had nothing to compare with and is
+N/A; ``signoff lock`` in the project's own checkout passed on the same two
+locked limit files, which no later commit changes. The lines are copied as
+the runs printed them; passed checks are summed up.
+
+Slices
+------
+
+``signoff run -j 6 --release signoff/fdu_slice.toml``, 2,876 s, beside the
+B1 top's whole run::
+
+   PASS  faults       3 of 3 items passed, 8 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fdu_slice-a0: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+``signoff run -j 6 --release signoff/fdu_slice_b1.toml``, 2,783 s, after it::
+
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fdu_slice-b1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Both give the recorded figures: setup +47.9 ps (A0) and +48.1 ps (B1), hold
++7.5 ps, 124.4 mW, 12.58 identifiers a cycle and 13 cycles of latency. The
+mutant check draws the same mutants as the whole runs and catches 28 of 30
+(93.3%) and 20 of 20 at both revisions, with the same two survivors that
+runs/mutants answers.
+
+Tops
+----
+
+The A0 top's release run (``signoff run -j 2 --release signoff/fdu.toml``)
+started at 21:42 UTC beside the B1 top's whole run; its result follows
+below once it ends.
+
+The B1 top's release run has not run. The record check of a release run
+compares the figures with those that ``runs/signoff.csv`` records, which
+for the B1 top its whole run first wrote (runs/signoff_b1, "Whole run";
+commit 6025b2c). Its release run therefore runs on a commit that holds
+those rows, and takes about three hours.

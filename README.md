@@ -17,32 +17,26 @@ The picture is the routed top without its supply mesh and fill, made by
 rebuilds unchanged. The allocator is the dense area at the west end of the
 spine and the collector the one in its middle.
 
-**Status: A0 is signed off, B1 is not.** The latest `make signoff`, from a
-clean checkout of commit 92cfc72 with an empty build folder, rebuilt both
-levels of both revisions from the RTL to GDS, made the B1 changes on the
-routed A0 databases, and gave SIGNOFF PASS for the A0 slice (28 checks), the
-A0 top (30 checks) and the B1 slice (28 checks); every own check of both
-revisions passed in the same run (runs/signoff_timetable, runs/signoff_top,
-runs/signoff_b1). The A0 top's run now includes the bench's credit-hold
-check, and its mutant check catches 30 of 30 mutants. The A0 RTL is frozen
-at commit 6b01e1d.
+**Status: A0 and B1 are signed off at both levels; release 1.0 is not yet
+declared.** The latest `make signoff`, from a clean checkout of commit
+92cfc72 with an empty build folder, rebuilt both levels of both revisions
+from the RTL to GDS, made the B1 changes on the routed A0 databases, and
+gave SIGNOFF PASS for the A0 slice (28 checks), the A0 top (30 checks) and
+the B1 slice (28 checks), with every own check of both revisions and the
+empty XOR of the base layers (runs/signoff_timetable, runs/signoff_top,
+runs/signoff_b1). Its B1 top step, first stopped beside the A0 top's run,
+then ran to its end by a second make call on the same build and gave
+SIGNOFF PASS with 30 checks (runs/signoff_b1, "Whole run"). The A0 RTL is
+frozen at commit 6b01e1d. Later commits change records, documents and the
+order in which make signoff may start its steps, and rebuild the same
+layouts.
 
-B1's metal-only changes are made on the routed A0 databases at both levels,
-proved equal to the patched RTL, and leave every layer below M1 unchanged
-(runs/b1_eco). The B1 top has no whole sign-off run that ended. Its run's
-main process holds 30 GB, so on this 47 GB machine it runs only with a swap
-file. In the make signoff above it was started beside the A0 top's run, to
-try the two side by side, and stopped after 82 minutes with 6 checks passed,
-on an estimate of its end that later proved too pessimistic. A partial run
-of the same clone then passed the checks that no B1 top run had yet
-reached: drc, lvs, grid, macros, power, ir, rtl, gatesim, coverage, sdc,
-clocks, constrained and exceptions. With the earlier partial runs and CI,
-every check of the top's whole run has passed on B1 in some run, except
-levels, goals and faults, which only a whole run makes (runs/signoff_b1).
-make signoff of both revisions, one top run after the other, takes about 6.7
-hours against the six allowed; side by side the top runs might fit, but
-that was not measured to the end. Both misses stand in `signoff/pending`.
-Release 1.0 is not declared.
+Two things stand between this and release 1.0. make signoff takes longer
+than the six hours allowed: about 6.7 hours with the top runs one after the
+other, and about 5.1 by estimate side by side, which no make signoff has
+yet measured (`make_signoff_time` in `signoff/pending`). And the release
+runs (`signoff run --release`) have passed on both slices but not yet on
+either top (runs/release).
 
 ## Targets and results, A0
 
@@ -101,9 +95,10 @@ metal alone (runs/b1_eco).
 | Equivalence with the resynthesized patched RTL | proved | proved, with the two spare flops mapped to their registers' names |
 | XOR of every layer below M1 against A0 | empty | empty |
 | Frozen comparison against A0 (sign-off) | 6 of 6 items | 6 of 6 items |
-| Whole sign-off run | SIGNOFF PASS, setup +48.1 ps, hold +7.5 ps, mutants 93.3% and 100% (make signoff, commit 92cfc72; 29 checks with the lock at commit 4e1dce4) | none ended: out of memory twice without swap, stopped beside A0's run; every check but levels, goals and faults passed in partial runs (runs/signoff_b1) |
-| Slew at SS, sign-off's electrical check | pass | pass (partial run, commit e2a43ad); the first version had 10 pins over 320 ps |
-| Setup at SS / hold at FF, sign-off's slack check | +48.1 / +7.5 ps (whole run) | +121.2 / +3.8 ps (partial run, commit e2a43ad) |
+| Whole sign-off run | SIGNOFF PASS, setup +48.1 ps, hold +7.5 ps, mutants 93.3% and 100% (make signoff, commit 92cfc72; 29 checks with the lock at commit 4e1dce4) | SIGNOFF PASS, 30 checks, setup +121.2 ps, hold +3.8 ps, mutants 100% and 100%, frozen goals of zero met (make signoff step of commit 92cfc72, run to its end; runs/signoff_b1) |
+| Slew at SS, sign-off's electrical check | pass | pass (whole run, commit 92cfc72); the first version had 10 pins over 320 ps |
+| Setup at SS / hold at FF, sign-off's slack check | +48.1 / +7.5 ps (whole run) | +121.2 / +3.8 ps (whole run, commit 92cfc72) |
+| Release run (`--release`) | SIGNOFF PASS, 29 checks (runs/release) | not run yet |
 
 Across both levels, the B1 steps of make signoff, each run on its own on the
 final B1 netlists, give a flat setup and hold of +52.4 and +7.6 ps in the
@@ -137,9 +132,12 @@ Closed:
 - The B1 RTL patches, the ECO stages of both levels, the gate count, the
   equivalence proofs, the empty XOR of the base layers and the frozen
   comparison against A0 at both levels.
-- B1 slice sign-off: SIGNOFF PASS, last in the make signoff of commit
-  92cfc72, and every own check on the B1 netlists of both levels in the same
-  run (runs/signoff_b1).
+- B1 sign-off at both levels: SIGNOFF PASS for the slice in the make
+  signoff of commit 92cfc72, and for the top in that make signoff's step
+  run to its end on the same build, with every own check on the B1
+  netlists of both levels (runs/signoff_b1).
+- Release runs of both slices: SIGNOFF PASS under the release bars, with
+  the recorded figures (runs/release).
 - make signoff runs both revisions: the B1 flow, proofs, XOR, both B1 whole
   runs and the own checks on the B1 netlists (flow/checks.mk).
 - Hand-off views of both levels and both revisions (`make handoff`,
@@ -154,18 +152,18 @@ Closed:
 
 Open:
 
-- The B1 top's whole sign-off run. It ran out of memory at three jobs and
-  at two without swap, and the run beside A0's, with swap, was stopped
-  after 82 minutes (runs/signoff_b1, `make_signoff_memory` in
-  `signoff/pending`). Every check of it but levels, goals and faults passed
-  in partial runs.
 - make signoff of both revisions takes about 6.7 hours against six with the
   top runs one after the other: each takes about three hours whatever its
-  job count. Side by side they slowed each other 1.2 to 2 times and were not
-  measured to the end (runs/signoff_timetable, `make_signoff_time`).
-  Release 1.0 waits for one make signoff with every run passing.
+  job count. The B1 top run took 258 minutes with other runs beside it,
+  which puts make signoff with `TOP_SIDE_BY_SIDE=1` at about 5.1 hours,
+  but that has not been measured to the end (runs/signoff_timetable,
+  `make_signoff_time`).
+- Release 1.0 is not declared. The release runs of the two tops have not
+  passed yet: the B1 top's compares its figures with the record that its
+  whole run first wrote at commit 6025b2c, and each takes about three hours
+  (runs/release).
 - B1 lowers the top's worst hold at FF from +8.4 to +3.8 ps in sign-off's
-  slack check (partial run, commit e2a43ad), and from +9.0 to +8.2 ps on the
+  slack check (whole run, commit 92cfc72), and from +9.0 to +8.2 ps on the
   flow's extraction, on the scan hop out of the spare flop that moved to the
   AXI clock leaf into `u_allocator/entry_id[0][3][22]`. The flat hold stays
   at +7.6 ps. It meets, with the 8 ps hold uncertainty inside, but it is
@@ -218,8 +216,8 @@ committed.
 minutes at commit 92cfc72, with up to 46 GB for the top's sign-off run, so
 run nothing large beside it (runs/signoff_timetable). B1's top run needs
 about 50 GB, more than this 47 GB machine has, so give the machine a swap
-file of about 16 GB first (runs/signoff_b1). Both revisions together take
-about 6.7 hours. `TOP_SIGNOFF_JOBS` sets the jobs of each top run (two by
+file of about 16 GB first; it passed with 40 to 56 GB of swap
+(runs/signoff_b1). Both revisions together take about 6.7 hours. `TOP_SIGNOFF_JOBS` sets the jobs of each top run (two by
 default), and `TOP_SIDE_BY_SIDE=1` starts the B1 top run beside A0's, which
 needs about 56 GB of swap and has not been measured to the end. `make handoff` writes into `build/handoff/REV/LEVEL`; the integration
 notes list each view.
