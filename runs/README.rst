@@ -281,6 +281,16 @@ not exist.
      - 0
      - 2,332
      - 92cfc72
+   * - release, A0 top
+     - top
+     - release run beside the B1 top's whole run, stopped after 221 min with 24 checks passed
+     - +121.2
+     - 0
+     - +8.4
+     - 
+     - 
+     - 16,392
+     - 92cfc72
 
 Records
 -------

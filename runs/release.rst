@@ -42,8 +42,30 @@ Tops
 ----
 
 The A0 top's release run (``signoff run -j 2 --release signoff/fdu.toml``)
-started at 21:42 UTC beside the B1 top's whole run; its result follows
-below once it ends.
+started at 21:42 UTC beside the B1 top's whole run, which ended at 00:16.
+It was stopped at 01:23, after 13,250 s, because it could not end before
+the machine's time ran out: its mutant check and 157 of its 286 DRC windows
+were still to come, and then the faults, two of them only at a release,
+and the record. Until then every check it had made passed under the
+release bars::
+
+   PASS  equiv        6 of 6 items passed, 1118 s
+   PASS  lvs          7 of 7 items passed, 4198 s
+   PASS  coverage     3 of 3 items passed, 7231 s
+   PASS  slack        42 of 42 items passed, 7769 s
+   PASS  ir           2 of 2 items passed, 8139 s
+   PASS  gatesim      24 of 24 items passed, 10358 s
+   PASS  rtl          7 of 7 items passed, 10813 s
+   PASS  sdc          20 of 20 items passed, 11118 s
+   PASS  routing      6 of 6 items passed, 12674 s
+
+Besides these, rebuilt, size, structure, design, crossings, placement,
+grid, bench, macros, power, electrical, parasitics, corners, exceptions,
+constrained and clocks passed: 24 checks, with lock, frozen and antenna
+N/A. It ran at about half the pace of A0's whole run alone while the B1 run
+shared the machine (lvs at 4,198 s against 1,790 s), and its mutant check
+and DRC windows then shared its two jobs. It is no release verdict: the A0
+top has no release run that ended.
 
 The B1 top's release run has not run. The record check of a release run
 compares the figures with those that ``runs/signoff.csv`` records, which

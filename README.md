@@ -36,7 +36,9 @@ than the six hours allowed: about 6.7 hours with the top runs one after the
 other, and about 5.1 by estimate side by side, which no make signoff has
 yet measured (`make_signoff_time` in `signoff/pending`). And the release
 runs (`signoff run --release`) have passed on both slices but not yet on
-either top (runs/release).
+either top: the A0 top's, beside the B1 top's whole run, passed 24 checks
+and was stopped before its mutant check, DRC and faults, for lack of time
+(runs/release).
 
 ## Targets and results, A0
 
@@ -159,7 +161,7 @@ Open:
   but that has not been measured to the end (runs/signoff_timetable,
   `make_signoff_time`).
 - Release 1.0 is not declared. The release runs of the two tops have not
-  passed yet: the B1 top's compares its figures with the record that its
+  passed yet (the A0 top's was stopped after 24 checks had passed): the B1 top's compares its figures with the record that its
   whole run first wrote at commit 6025b2c, and each takes about three hours
   (runs/release).
 - B1 lowers the top's worst hold at FF from +8.4 to +3.8 ps in sign-off's
