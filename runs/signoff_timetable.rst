@@ -263,13 +263,13 @@ the machine, so 16 GB more were added at minute 164. From minute 105 on
 moved at about 7 MB/s each way on average and up to 235 MB/s.
 Against about 180 minutes alone, that is 1.4 times as long, inside the 1.2
 to 2 times measured before. The A0 release run beside it passed its ir
-check at 8,139 s, against 7,406 s in A0's whole run alone; its end is in
-runs/release.
+check at 8,139 s, against 7,406 s in A0's whole run alone, and its lvs
+check at 4,198 against 1,790 s; it was stopped unfinished (runs/release).
 
 This is the best figure yet for the two top runs side by side. If both top
 runs took about 260 minutes together, as the B1 run did here, make signoff
-would take about 48 minutes to the end of the slice runs and about 5.1
-hours in all, within the six allowed, with about 56 GB of swap. It is an estimate from two runs that overlapped only in
-part, not a measured make signoff, so ``make_signoff_time`` stays in
-signoff/pending until a make signoff with ``TOP_SIDE_BY_SIDE=1`` is measured
-to its end.
+would take about 48 minutes to the end of the slice runs and about 5.1 hours
+in all, within the six allowed, with about 56 GB of swap. It is an estimate
+from two runs that overlapped only in part, not a measured make signoff, so
+``make_signoff_time`` stays in signoff/pending until a make signoff with
+``TOP_SIDE_BY_SIDE=1`` is measured to its end.
