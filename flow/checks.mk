@@ -105,8 +105,8 @@ eco_taps:
 # first, then the two top runs one after the other: each top run holds about
 # 28 GB in its main process, and two would not fit the machine. With
 # TOP_SIDE_BY_SIDE=1 the B1 top run starts without waiting for A0's; that
-# needs a swap file of about 56 GB on this machine and has not been measured
-# to the end (runs/signoff_timetable). The own
+# needs a swap file of about 56 GB on this machine, and measured there it
+# was slower than one run after the other (runs/signoff_timetable). The own
 # checks of each revision run one after another, to keep memory free for the
 # top runs. The simulations take the final netlists.
 SIGNOFF_SUMMARY = $(CHECKS)/signoff_summary.txt

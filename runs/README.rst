@@ -291,6 +291,36 @@ not exist.
      - 
      - 16,392
      - 92cfc72
+   * - make signoff --release, A0 slice
+     - slice
+     - release run, SIGNOFF PASS, 29 checks
+     - +47.9
+     - 0
+     - +7.5
+     - 
+     - 0
+     - 2,332
+     - 40d7bd9
+   * - make signoff --release, B1 slice
+     - slice
+     - release run, SIGNOFF PASS, 29 checks
+     - +48.1
+     - 0
+     - +7.5
+     - 
+     - 0
+     - 2,332
+     - 40d7bd9
+   * - make signoff --release, B1 top
+     - top
+     - release run beside A0's, stopped after 222 min with 22 checks passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 40d7bd9
 
 Records
 -------

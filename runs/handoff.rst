@@ -70,6 +70,12 @@ from A0's only near ``axi_wdata[2]`` (ten lines of obstructions). The
 comparison of the timing models above was made on the first version and
 was not repeated.
 
+In the fresh clone of commit 40d7bd9 whose ``make signoff`` had rebuilt both
+levels of both revisions from an empty build folder (runs/release), ``make
+handoff THREADS=4`` took 94 s, and its four manifests are equal, line for
+line, to those of the project's own build: every view, GDS included, has
+the same SHA-256.
+
 Not checked
 -----------
 

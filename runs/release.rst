@@ -72,3 +72,70 @@ compares the figures with those that ``runs/signoff.csv`` records, which
 for the B1 top its whole run first wrote (runs/signoff_b1, "Whole run";
 commit 6025b2c). Its release run therefore runs on a commit that holds
 those rows, and takes about three hours.
+
+Release bars inside make signoff, commit 40d7bd9
+------------------------------------------------
+
+``make signoff THREADS=4 TOP_SIDE_BY_SIDE=1 SIGNOFF_OPTIONS=--release``
+ran in a fresh clone of commit 40d7bd9 with an empty build folder, so each
+of the four whole runs ran under the release bars on a build that the same
+call had made from the RTL (runs/signoff_timetable, "Both top runs side by
+side, under the release bars"). As in the runs above, the lock check had
+nothing to compare with in the clone; ``signoff lock`` in the project's
+own checkout passes, and no commit since 92cfc72 changes a locked limit
+file.
+
+Slices
+~~~~~~
+
+Both slice runs, side by side at six jobs each with the own checks beside
+them, passed with the recorded figures::
+
+   PASS  mutants      2 of 2 items passed, 3409 s
+   PASS  faults       3 of 3 items passed, 11 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fdu_slice-a0: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+   PASS  mutants      2 of 2 items passed, 3316 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fdu_slice-b1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Setup +47.9 ps (A0) and +48.1 ps (B1), hold +7.5 ps, 124.4 mW, static drop
+0.358%, 12.58 identifiers a cycle, 13 cycles of latency, mutants 28 of 30
+and 20 of 20 at both revisions: the figures of the release runs at commit
+92cfc72.
+
+B1 top
+~~~~~~
+
+The B1 top's release run started beside A0's at minute 56.7 and was
+stopped after 13,314 s (at 07:41 UTC), with 11 of its checks not yet
+made, because at the pace of the two runs side by side it could not end
+in the time the machine had left. Until then it had passed 22 checks under
+the release bars, with lock and antenna N/A::
+
+   PASS  frozen       6 of 6 items passed, 536 s
+   PASS  lvs          7 of 7 items passed, 1938 s
+   PASS  equiv        6 of 6 items passed, 3899 s
+   PASS  slack        42 of 42 items passed, 8950 s
+   PASS  coverage     3 of 3 items passed, 9332 s
+   PASS  ir           2 of 2 items passed, 10240 s
+   PASS  routing      6 of 6 items passed, 11864 s
+   PASS  gatesim      24 of 24 items passed, 11988 s
+
+Besides these, rebuilt, size, structure, design, crossings, grid,
+placement, bench, macros, power, electrical, parasitics and corners
+passed. Mutants, rtl, drc (58 of 286 windows judged), clocks, sdc,
+constrained, exceptions, levels, goals, faults and record were not made.
+It is no release verdict: the B1 top still has no release run that ended.
+
+A0 top
+~~~~~~
+
+The A0 top's release run started at minute 56.7 beside B1's and ran on
+alone once that was stopped. When this record was written (08:08 UTC,
+14,870 s into the run) it had passed 28 checks under the release bars, with
+lock, frozen and antenna N/A, rtl among them at 14,191 s and sdc at 14,538
+s; mutants, drc (105 of 286 windows judged), levels, goals, faults and
+record were still to come.

@@ -273,3 +273,61 @@ in all, within the six allowed, with about 56 GB of swap. It is an estimate
 from two runs that overlapped only in part, not a measured make signoff, so
 ``make_signoff_time`` stays in signoff/pending until a make signoff with
 ``TOP_SIDE_BY_SIDE=1`` is measured to its end.
+
+Both top runs side by side, under the release bars
+--------------------------------------------------
+
+``make signoff THREADS=4 TOP_SIDE_BY_SIDE=1 SIGNOFF_OPTIONS=--release`` ran
+in a fresh clone of commit 40d7bd9 with an empty build folder, from 03:03
+UTC on 2026-12-27, with 56 GB of swap files on the machine. This was the
+measurement that the estimate above called for, and the release runs of
+all four configurations in one call.
+
+Everything up to the top runs went as before. Both levels of both
+revisions were rebuilt from the RTL to GDS, the B1 ECO stages, records,
+proof and XOR were made again, and every own check of both revisions
+passed within the first 42 minutes. The two slice runs passed under the
+release bars side by side and ended at minutes 55.4 (B1) and 57.1 (A0)
+(runs/release). Both top runs then started together at minute 56.7, each
+at two jobs.
+
+Side by side, the two top runs were much slower than either alone.
+vmstat every 30 s, from the start of the top runs to minute 278: the
+processors were 74% idle on average, swap held up to 45.7 GB, and pages
+moved at about 7 MB/s each way on average and up to 195 MB/s. At minute
+278 (07:41 UTC, 221.9 minutes into the top runs), each run had passed 22
+checks besides lock and antenna (N/A), and had 11 left: mutants, rtl,
+drc, clocks, sdc, constrained, exceptions, levels, goals, faults and
+record. DRC had judged 68 (A0) and 58 (B1) of its 286 windows, and in the
+last 30 minutes before that about 25 windows a run. A0's whole run alone
+had ended after 173.7 to 182.5 minutes with all 286 windows judged. At
+that pace both runs had more than four hours left, past the time the
+machine had, so the B1 top run was stopped there (its step and
+``b1_ir_split`` are marked FAIL for that reason) and the A0 top run was
+left to run alone.
+
+The A0 top run's end is recorded in runs/release.
+
+Where make signoff stands now
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three ways to bring both revisions within six hours have now been tried,
+and each misses:
+
+* One after the other (the default): about 48 minutes to the end of the
+  slice runs, then 173.7 minutes for the A0 top run and about 180 for B1's,
+  about 6.7 hours in all. This is the best figure, an estimate from the
+  measured parts.
+* More jobs in a top run: four jobs took 173.7 minutes against 182.5 at
+  two, and three jobs ran out of memory. The run keeps about two cores
+  busy, so jobs hardly shorten it.
+* Both top runs side by side (measured above): slower than one after the
+  other, because the two main processes of 27 to 30 GB each, with their
+  mutant proofs of about 14 GB, do not fit the 47 GB machine, and swap
+  slows every check.
+
+``make_signoff_time`` stays in signoff/pending with that figure. What
+limits it is the length of one top run, about three hours on about two
+busy cores, and the size of its main process. By the peaks above, the two
+top runs would need about 90 GB of memory to overlap without swap.
+``TOP_SIDE_BY_SIDE`` stays 0 by default.

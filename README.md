@@ -31,14 +31,22 @@ frozen at commit 6b01e1d. Later commits change records, documents and the
 order in which make signoff may start its steps, and rebuild the same
 layouts.
 
+The next `make signoff`, from a clean checkout of commit 40d7bd9 under the
+release bars (`SIGNOFF_OPTIONS=--release`) and with the two top runs side
+by side (`TOP_SIDE_BY_SIDE=1`), rebuilt the same layouts, passed every own
+check and the XOR again, and gave SIGNOFF PASS under the release bars for
+both slices (runs/release, "Release bars inside make signoff"). Side by
+side, the two top runs were slower than one after the other, since their
+main processes don't fit the machine together; the B1 top's release run was
+stopped after 22 passed checks, and A0's was left to run alone
+(runs/signoff_timetable).
+
 Two things stand between this and release 1.0. make signoff takes longer
 than the six hours allowed: about 6.7 hours with the top runs one after the
-other, and about 5.1 by estimate side by side, which no make signoff has
-yet measured (`make_signoff_time` in `signoff/pending`). And the release
-runs (`signoff run --release`) have passed on both slices but not yet on
-either top: the A0 top's, beside the B1 top's whole run, passed 24 checks
-and was stopped before its mutant check, DRC and faults, for lack of time
-(runs/release).
+other, the best of three ways tried (`make_signoff_time` in
+`signoff/pending`). That is a miss of the flow's run time, not of the
+design, and it stays listed. And the release run of the B1 top has not yet
+ended (runs/release).
 
 ## Targets and results, A0
 
@@ -100,7 +108,7 @@ metal alone (runs/b1_eco).
 | Whole sign-off run | SIGNOFF PASS, setup +48.1 ps, hold +7.5 ps, mutants 93.3% and 100% (make signoff, commit 92cfc72; 29 checks with the lock at commit 4e1dce4) | SIGNOFF PASS, 30 checks, setup +121.2 ps, hold +3.8 ps, mutants 100% and 100%, frozen goals of zero met (make signoff step of commit 92cfc72, run to its end; runs/signoff_b1) |
 | Slew at SS, sign-off's electrical check | pass | pass (whole run, commit 92cfc72); the first version had 10 pins over 320 ps |
 | Setup at SS / hold at FF, sign-off's slack check | +48.1 / +7.5 ps (whole run) | +121.2 / +3.8 ps (whole run, commit 92cfc72) |
-| Release run (`--release`) | SIGNOFF PASS, 29 checks (runs/release) | not run yet |
+| Release run (`--release`) | SIGNOFF PASS, 29 checks, at commits 92cfc72 and 40d7bd9 (runs/release) | stopped after 22 passed checks beside A0's, at commit 40d7bd9; none has ended (runs/release) |
 
 Across both levels, the B1 steps of make signoff, each run on its own on the
 final B1 netlists, give a flat setup and hold of +52.4 and +7.6 ps in the
@@ -154,15 +162,14 @@ Closed:
 
 Open:
 
-- make signoff of both revisions takes about 6.7 hours against six with the
-  top runs one after the other: each takes about three hours whatever its
-  job count. The B1 top run took 258 minutes with other runs beside it,
-  which puts make signoff with `TOP_SIDE_BY_SIDE=1` at about 5.1 hours,
-  but that has not been measured to the end (runs/signoff_timetable,
-  `make_signoff_time`).
-- Release 1.0 is not declared. The release runs of the two tops have not
-  passed yet (the A0 top's was stopped after 24 checks had passed): the B1 top's compares its figures with the record that its
-  whole run first wrote at commit 6025b2c, and each takes about three hours
+- make signoff of both revisions takes about 6.7 hours against six, with
+  the top runs one after the other: each takes about three hours whatever
+  its job count, on about two busy cores. Side by side, measured from a
+  clean checkout of commit 40d7bd9, the two top runs were slower still,
+  because their main processes of 27 to 30 GB each don't fit the 47 GB
+  machine together. Three ways have missed, and the item stays in
+  `signoff/pending` (runs/signoff_timetable, `make_signoff_time`).
+- Release 1.0 is not declared: the B1 top has no release run that ended
   (runs/release).
 - B1 lowers the top's worst hold at FF from +8.4 to +3.8 ps in sign-off's
   slack check (whole run, commit 92cfc72), and from +9.0 to +8.2 ps on the
@@ -221,7 +228,7 @@ about 50 GB, more than this 47 GB machine has, so give the machine a swap
 file of about 16 GB first; it passed with 40 to 56 GB of swap
 (runs/signoff_b1). Both revisions together take about 6.7 hours. `TOP_SIGNOFF_JOBS` sets the jobs of each top run (two by
 default), and `TOP_SIDE_BY_SIDE=1` starts the B1 top run beside A0's, which
-needs about 56 GB of swap and has not been measured to the end. `make handoff` writes into `build/handoff/REV/LEVEL`; the integration
+needs about 56 GB of swap and, measured, was slower than the default. `make handoff` writes into `build/handoff/REV/LEVEL`; the integration
 notes list each view.
 
 The test command, which CI runs, is `make ci`. It runs `signoff run --only
