@@ -311,6 +311,16 @@ not exist.
      - 0
      - 2,332
      - 40d7bd9
+   * - make signoff --release, A0 top
+     - top
+     - release run, SIGNOFF PASS, 31 checks, 222 of its 308.5 min beside B1's
+     - +121.2
+     - 0
+     - +8.4
+     - 
+     - 0
+     - 16,392
+     - 40d7bd9
    * - make signoff --release, B1 top
      - top
      - release run beside A0's, stopped after 222 min with 22 checks passed

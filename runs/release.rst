@@ -133,9 +133,31 @@ It is no release verdict: the B1 top still has no release run that ended.
 A0 top
 ~~~~~~
 
-The A0 top's release run started at minute 56.7 beside B1's and ran on
-alone once that was stopped. When this record was written (08:08 UTC,
-14,870 s into the run) it had passed 28 checks under the release bars, with
-lock, frozen and antenna N/A, rtl among them at 14,191 s and sdc at 14,538
-s; mutants, drc (105 of 286 windows judged), levels, goals, faults and
-record were still to come.
+The A0 top's release run started at minute 56.7 beside B1's, ran on alone
+once that was stopped at minute 278.6, and ended after 18,512 s (308.5
+minutes, 222 of them beside the B1 run)::
+
+   PASS  rtl          7 of 7 items passed, 14191 s
+   PASS  sdc          20 of 20 items passed, 14538 s
+   PASS  mutants      2 of 2 items passed, 16561 s
+   PASS  drc          3 of 3 items passed, 18156 s
+           note: the deck ran on 286 of the die's 1428 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 258 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fdu-a0: 31 passed; not applicable: lock, frozen, antenna
+
+This is the A0 top's first release verdict. The faults check planted all
+ten faults, the two that are planted only at a release (``top_scan_enable``
+and ``flat_period``) among them, and each turned a passing item into a
+failing one. The record check found the main figures within the bars of
+runs/signoff.csv: setup +121.2 ps at SS, hold +8.4 ps at FF, 1,047.3 mW,
+static drop 1.505%, 95,758 synthesized and 125,027 placed cells, 82,208
+timed endpoints, mutants 30 of 30 and 20 of 20. The own IR split that
+reads it passed (0.358%, 1.505%, 1.864%).
+
+So three of the four configurations now have a release verdict, all SIGNOFF
+PASS at commit 40d7bd9 from a clean checkout: both slices and the A0 top.
+The B1 top's release run is the one left, and takes about three hours
+alone.

@@ -306,7 +306,35 @@ machine had, so the B1 top run was stopped there (its step and
 ``b1_ir_split`` are marked FAIL for that reason) and the A0 top run was
 left to run alone.
 
-The A0 top run's end is recorded in runs/release.
+The A0 top run, alone from minute 278.6, passed under the release bars
+at minute 366.6 (runs/release), and make signoff ended there after 22,002 s
+(366.7 minutes) with exit status 2, for the two B1 steps that the stop had
+failed. The table is the output of ``scripts/signoff_timetable.py`` for
+that run, copied as it was printed (first rows; its memory is the
+machine's, swap not counted):
+
+.. code-block:: text
+
+   make signoff: 366.6 min, machine memory in use at most 47.2 GB
+
+   step               result start min length min step peak GB machine peak GB
+   slice_flow         PASS         0.0        1.0          0.7             1.3
+   top_flow           PASS         1.0        4.8          2.6            15.3
+   slice_signoff      PASS         1.0       57.1          7.5            18.6
+   top_signoff        PASS        58.1      308.5         31.1            47.2
+   flat_timing        PASS         6.1       13.4          5.4            18.6
+   ir_split           PASS       366.6        0.0          0.0             0.0
+   b1_slice_flow      PASS         1.0        0.4          0.5             4.6
+   b1_top_flow        PASS         5.8        1.3          2.3            13.8
+   b1_slice_signoff   PASS         1.4       55.4          8.0            18.6
+   b1_top_signoff     FAIL        56.7      221.9         29.8            47.2
+   b1_xor             PASS        22.5        4.5          2.3            13.0
+   b1_flat_timing     PASS        27.5       13.4          5.4            17.6
+   b1_ir_split        FAIL       278.6        0.0          0.0             0.0
+
+Every other step passed, each own check of both revisions within the first
+42 minutes. The A0 top run took 308.5 minutes, against 173.7 to 182.5
+alone: sharing the machine for 222 minutes cost it more than two hours.
 
 Where make signoff stands now
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

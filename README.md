@@ -35,11 +35,12 @@ The next `make signoff`, from a clean checkout of commit 40d7bd9 under the
 release bars (`SIGNOFF_OPTIONS=--release`) and with the two top runs side
 by side (`TOP_SIDE_BY_SIDE=1`), rebuilt the same layouts, passed every own
 check and the XOR again, and gave SIGNOFF PASS under the release bars for
-both slices (runs/release, "Release bars inside make signoff"). Side by
-side, the two top runs were slower than one after the other, since their
-main processes don't fit the machine together; the B1 top's release run was
-stopped after 22 passed checks, and A0's was left to run alone
-(runs/signoff_timetable).
+both slices and for the A0 top (31 checks, all ten faults planted, figures
+equal to the record; runs/release, "Release bars inside make signoff").
+Side by side, the two top runs were slower than one after the other, since
+their main processes don't fit the machine together; the B1 top's release
+run was stopped after 22 passed checks, and A0's then ended alone, after
+366.7 minutes of make signoff (runs/signoff_timetable).
 
 Two things stand between this and release 1.0. make signoff takes longer
 than the six hours allowed: about 6.7 hours with the top runs one after the
@@ -81,7 +82,7 @@ row names another source.
 | RTL check | pass | pass, 30 of 57,296 points on random cycles, four allocator arrays listed as retimed | top whole sign-off run; runs/rtl_pairing |
 | Coverage, lines and branches | at least 90% | 100% / 100% at both levels | sign-off coverage |
 | Mutants caught, all / control | at least 85% and 70% | slice 93.3% and 100%, top 100% and 100% | sign-off mutants; runs/mutants |
-| Own checks seen to fail | every one | 13 planted faults caught | sign-off faults (2 of them only with `--release`) |
+| Own checks seen to fail | every one | 13 planted faults caught | sign-off faults; the 2 planted only with `--release` were caught in the A0 top's release run (commit 40d7bd9) |
 
 Sizes: the slice synthesizes to 13,627 cells and the top to 95,758 (the
 estimates were 32,000 and 38,000; runs/trial_synthesis). Routed, a slice
@@ -146,8 +147,9 @@ Closed:
   signoff of commit 92cfc72, and for the top in that make signoff's step
   run to its end on the same build, with every own check on the B1
   netlists of both levels (runs/signoff_b1).
-- Release runs of both slices: SIGNOFF PASS under the release bars, with
-  the recorded figures (runs/release).
+- Release runs of both slices (commits 92cfc72 and 40d7bd9) and of the A0
+  top (commit 40d7bd9, from a clean checkout): SIGNOFF PASS under the
+  release bars, with the recorded figures (runs/release).
 - make signoff runs both revisions: the B1 flow, proofs, XOR, both B1 whole
   runs and the own checks on the B1 netlists (flow/checks.mk).
 - Hand-off views of both levels and both revisions (`make handoff`,
@@ -169,8 +171,10 @@ Open:
   because their main processes of 27 to 30 GB each don't fit the 47 GB
   machine together. Three ways have missed, and the item stays in
   `signoff/pending` (runs/signoff_timetable, `make_signoff_time`).
-- Release 1.0 is not declared: the B1 top has no release run that ended
-  (runs/release).
+- Release 1.0 is not declared: three of the four configurations have
+  passed their release runs at commit 40d7bd9 (both slices and the A0
+  top), and the B1 top has no release run that ended; it needs about three
+  hours alone (runs/release).
 - B1 lowers the top's worst hold at FF from +8.4 to +3.8 ps in sign-off's
   slack check (whole run, commit 92cfc72), and from +9.0 to +8.2 ps on the
   flow's extraction, on the scan hop out of the spare flop that moved to the
