@@ -18,8 +18,8 @@ rebuilds unchanged. The allocator is the dense area at the west end of the
 spine and the collector the one in its middle.
 
 **Status: A0 and B1 are signed off at both levels; release 1.0 is not yet
-declared.** The latest `make signoff`, from a clean checkout of commit
-92cfc72 with an empty build folder, rebuilt both levels of both revisions
+declared.** The `make signoff` of commit 92cfc72, from a clean checkout
+with an empty build folder, rebuilt both levels of both revisions
 from the RTL to GDS, made the B1 changes on the routed A0 databases, and
 gave SIGNOFF PASS for the A0 slice (28 checks), the A0 top (30 checks) and
 the B1 slice (28 checks), with every own check of both revisions and the
