@@ -196,14 +196,27 @@ Resets
 The minimum lengths hold while ``core_clk`` and ``clk_axi_phase`` run. They
 cover the reset synchronizers and the reset pipeline to the slices.
 
-A core reset alone. The AXI4-Lite port is not reset. It lowers
-``axi_awready``, ``axi_wready`` and ``axi_arready`` from a register on
-``axi_clk`` by the second ``axi_clk`` edge after ``rst_core_n`` falls, and
-keeps them low until the core side is out of reset again (within 16
-``core_clk`` cycles after ``rst_core_n`` rises). Every access that the port
-accepted gets exactly one response. An access whose response is not yet given
-when ``rst_core_n`` falls is answered with ``SLVERR`` (read data 0) unless its
-core-side part had already completed, in which case it is answered normally.
+A core reset alone. The AXI4-Lite port is not reset. Let ``E`` be the first
+``core_clk`` edge at which ``rst_core_n`` is low. The port lowers
+``axi_awready``, ``axi_wready`` and ``axi_arready`` from a register at the
+first ``axi_clk`` edge after ``E``, so that edge is the last at which a
+transfer can be taken. With the phase alternating, it is the first or the
+second ``axi_clk`` edge after the fall, and no transfer is taken from the third
+``axi_clk`` edge after the fall on. The readies stay low until the core side is
+out of reset again (within 16 ``core_clk`` cycles after ``rst_core_n`` rises).
+
+The register file (``STATUS``, ``EPOCH``, the counters and their snapshots)
+and the clear sequence enter the core reset at the ``core_clk`` edge after that
+last ``axi_clk`` edge, the third or fourth ``core_clk`` edge after the fall, so
+no transfer is taken while the logic behind the port is in reset. They leave
+it with the rest of the core.
+
+Every access that the port accepted gets exactly one response. An access
+whose core-side part completed by ``E`` is answered normally. Every other
+access that the port holds at ``E`` or takes after it, up to the last edge
+above, is answered with ``SLVERR`` (read data 0). A write of which only the
+address or only the data had been taken by then is answered with ``SLVERR``
+once its other half has been taken, also when that is after the release.
 Accesses during the sweep after a core reset are served.
 
 An AXI4-Lite reset alone. After ``rst_axi_n`` rises, the port keeps its ready
@@ -455,11 +468,12 @@ it is. Every write to ``STATUS`` answers ``OKAY``, as in A0, and changes no
 other bit. A ``STATUS`` read returns the flag as it was at one ``core_clk``
 edge between its read address transfer and its read data transfer.
 
-Only a core reset clears the flag. It is 0 from the second ``core_clk`` edge
-after ``rst_core_n`` falls and stays 0 after the release until the first hold,
-which can only come once ``in_ready`` has risen after the sweep. A read
-answered during a core reset gives ``SLVERR`` or a value taken before the
-reset, as described under "Resets". An AXI4-Lite reset alone and a clear
+Only a core reset clears the flag. It is 0 from the fourth ``core_clk`` edge
+after ``rst_core_n`` falls, when the register file has entered the reset, and
+stays 0 after the release until the first hold, which can only come once
+``in_ready`` has risen after the sweep. A read answered during a core reset
+gives ``SLVERR``, or the value that its core-side part read before the reset,
+as described under "Resets". An AXI4-Lite reset alone and a clear
 (``CONTROL``) leave the flag as it is, and holds during an AXI4-Lite reset
 still set it. A clearing write that the port had already passed to the core
 side when ``rst_axi_n`` fell still takes effect. The flag has no value of its

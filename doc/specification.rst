@@ -356,14 +356,21 @@ port delays are set against ``axi_clk``. No reset stops the gate.
 
 Both resets are asserted asynchronously into their synchronizers and
 released synchronously. Datapath registers take their reset synchronously,
-so the handshake outputs (``in_ready``, ``out_valid`` and the AXI4-Lite ready
-and valid outputs) are also forced low directly by the asserted synchronizer
-output. No port takes or offers a transfer from the first instant of a reset.
-The AXI4-Lite outputs are forced asynchronously only by their own reset. A
-core reset reaches the port as a register on ``axi_clk``, which lowers the
-ready outputs from a register, and an access accepted before it that has not
-completed is answered with SLVERR. After an AXI4-Lite reset alone, the port holds its ready outputs low
-until the core side has no access pending and drops that completion. The
+so ``in_ready`` and ``out_valid`` are also forced low directly by the asserted
+core synchronizer output, and the AXI4-Lite ready and valid outputs by the
+asserted AXI4-Lite one. No port takes or offers a transfer from the first
+instant of the reset of its own domain.
+
+A core reset alone leaves the AXI4-Lite port running under its master, so
+its outputs are never forced asynchronously then. The core reset reaches the
+port as a register on ``axi_clk``, which lowers the ready outputs at the first
+``axi_clk`` edge after the core side has seen the reset. The register file
+behind the port is reset from ``reg_rst_n``, which follows the core reset only
+from the ``core_clk`` edge after that one, so the port takes no transfer while
+the logic behind it is in reset. The release is not delayed. An access that
+the port took and whose core-side part has not completed is answered with
+``SLVERR``. After an AXI4-Lite reset alone, the port holds its ready outputs
+low until the core side has no access pending and drops that completion. The
 minimum lengths and the full behaviour of each reset are given in the
 interface.
 

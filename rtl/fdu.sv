@@ -73,6 +73,7 @@ module fdu
   logic        reg_busy;
   logic [31:0] reg_read_data;
   logic [1:0]  reg_response;
+  logic        reg_rst_n;
 
   fdu_axi_slave u_axi_slave (
     .axi_clk          (axi_clk),
@@ -106,7 +107,8 @@ module fdu
     .reg_done         (reg_done),
     .reg_busy         (reg_busy),
     .reg_read_data    (reg_read_data),
-    .reg_response     (reg_response)
+    .reg_response     (reg_response),
+    .reg_rst_n        (reg_rst_n)
   );
 
   // Control and statistics
@@ -124,7 +126,7 @@ module fdu
 
   fdu_control u_control (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (reg_rst_n),
     .reg_request       (reg_request),
     .reg_write         (reg_write),
     .reg_address       (reg_address),

@@ -2,9 +2,11 @@
 // The port holds at most one write and one read and passes them one at a time
 // to the core side over a four-phase handshake, in which reg_request rises
 // with the access, reg_done answers it, and reg_request falls before the next.
-// A core reset seen on core_rst_n fails every access that the core side has
-// not answered with SLVERR, and after a reset of its own the port stays closed
-// until the core side has finished any access from before.
+// A core reset seen on core_rst_n closes the port and fails every access that
+// the core side has not answered with SLVERR. The register file behind the
+// port is reset from reg_rst_n, which follows the core reset only once the
+// readies are low. After a reset of its own the port stays closed until the
+// core side has finished any access from before.
 module fdu_axi_slave
   import fdu_pkg::*;
 (
@@ -45,7 +47,8 @@ module fdu_axi_slave
   input  logic        reg_done,
   input  logic        reg_busy,
   input  logic [31:0] reg_read_data,
-  input  logic [1:0]  reg_response
+  input  logic [1:0]  reg_response,
+  output logic        reg_rst_n
 );
 
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -63,6 +66,7 @@ module fdu_axi_slave
   logic        request_q;
   logic        request_write_q;
   logic        port_hold_q;
+  logic        port_closed_q;
 
   logic [11:2] write_address_q;
   logic [11:2] read_address_q;
@@ -146,6 +150,7 @@ module fdu_axi_slave
       r_valid_q <= 1'b0;
       request_q <= 1'b0;
       port_hold_q <= 1'b1;
+      port_closed_q <= 1'b1;
     end else begin
       aw_held_q <= aw_held_next & !fail_write;
       w_held_q <= w_held_next & !fail_write;
@@ -157,6 +162,7 @@ module fdu_axi_slave
       aw_ready_q <= port_open & !(aw_held_next & !fail_write) & !b_valid_next;
       w_ready_q <= port_open & !(w_held_next & !fail_write) & !b_valid_next;
       ar_ready_q <= port_open & !ar_held_next & !r_valid_next;
+      port_closed_q <= !port_open;
 
       if (start_write | start_read) begin
         request_q <= 1'b1;
@@ -212,6 +218,14 @@ module fdu_axi_slave
   assign reg_address = {request_write_q ? write_address_q : read_address_q, 2'b00};
   assign reg_write_data = write_data_q;
   assign reg_write_strobe = write_strobe_q;
+
+  // Register file reset
+  // The readies sample core_rst_n only at axi_clk edges, up to two core
+  // cycles after the core side has seen it. So the register file enters the
+  // core reset only from the core edge after an axi_clk edge that has lowered
+  // every ready, and no transfer is taken while it is in reset. The release
+  // is not delayed.
+  assign reg_rst_n = core_rst_n | !port_closed_q;
 
   // Port outputs
   // Ready and valid fall at once with the port's own reset.
