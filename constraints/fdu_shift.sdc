@@ -3,8 +3,8 @@
 source /opt/signoff/sdc.tcl
 
 # core_clk at 100 MHz
-# axi_clk is not defined here, because scan_en holds the gate open and its
-# registers shift on core_clk.
+# axi_clk is not defined here. In shift the gate's test enable holds it open,
+# so its registers shift on core_clk.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -24,9 +24,10 @@ if {[llength $regfiles]} {
 }
 
 # Shift selected
-# scan_en is held at 1 here, so every register takes its scan input and every
-# clock gate is held open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free rather than held at 1, because a clock gate whose test
+# enable is constant passes no edge in the timer, and every register behind a
+# gate would go untimed. So the scan and the functional inputs of each
+# register are both timed at the shift period.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports core_clk]

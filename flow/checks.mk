@@ -4,7 +4,7 @@
 STA ?= sta
 CHECKS := $(BUILD_ROOT)/checks
 
-.PHONY: flat_inputs flat_timing clock_check vt_check ir_split eco_taps signoff
+.PHONY: flat_inputs flat_timing clock_check clock_arrival_check vt_check ir_split eco_taps signoff
 
 # Netlists and parasitics of both levels
 # A stage of the top before its final one is timed with the router's
@@ -45,7 +45,6 @@ $(FLAT_DIR)/%.txt: $(FLAT_DIR)/inputs.stamp scripts/flat_timing.tcl
 	  env FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
 	  FLAT_LIBS='$(LIBS_$(call flat_corner,$*)) $(MACRO_LIB)' FLAT_DERATED_MACRO=fakeregfile_128x64 \
 	  FLAT_SDC=constraints/fdu_$(call flat_mode,$*).sdc FLAT_EXTRA_SDC='$(FLAT_EXTRA_SDC)' \
-	  FLAT_SCAN_ENABLE=$(if $(filter shift,$(call flat_mode,$*)),scan_en) FLAT_SCAN_FLOPS='SDF*' \
 	  TOP_NETLIST=$(TOP_FLAT_NETLIST) TOP_SPEF=$(TOP_FLAT_SPEF) SLICE_MASTER=fdu_slice \
 	  SLICE_NETLIST=$(SLICE_FLAT_NETLIST) SLICE_SPEF=$(SLICE_FLAT_SPEF) \
 	  FLAT_FIGURES=$@.part FLAT_PATHS=$(FLAT_DIR)/$*_paths.txt \
@@ -66,6 +65,41 @@ CLOCK_SKEW_LIMIT_PS = 120
 clock_check: $(FLAT_FIGURES)
 	@$(PYTHON) scripts/flat_check.py clock $^ --slices 8 \
 	  --insertion $(CLOCK_INSERTION_LIMIT_PS) --skew $(CLOCK_SKEW_LIMIT_PS)
+
+# Clock arrival at every register clock pin, each level in each mode
+# The top takes the slice as a partition with the slow view that sits beside
+# the slice netlist, and its core_clk pins count as register clock pins.
+ARRIVAL_DIR ?= $(FLAT_DIR)/clock_arrival
+ARRIVAL_LEVELS ?= fdu_slice fdu
+ARRIVAL_MODES ?= func shift
+ARRIVAL_EXTRA_SDC ?=
+arrival_netlist.fdu_slice = $(SLICE_FLAT_NETLIST)
+arrival_netlist.fdu = $(TOP_FLAT_NETLIST)
+arrival_libs.fdu_slice = $(LIBS_SS) $(MACRO_LIB)
+arrival_libs.fdu = $(LIBS_SS) $(MACRO_LIB) $(dir $(SLICE_FLAT_NETLIST))fdu_slice_ss.lib
+arrival_partitions.fdu = fdu_slice core_clk
+
+# $(call arrival_session,LEVEL,MODE)
+define arrival_session
+log=$(ARRIVAL_DIR)/$(1)_$(2).log; \
+  env ARRIVAL_LEVEL=$(1) ARRIVAL_MODE=$(2) ARRIVAL_NETLIST=$(arrival_netlist.$(1)) \
+  ARRIVAL_LIBS='$(arrival_libs.$(1))' ARRIVAL_SDC=constraints/$(1)_$(2).sdc \
+  ARRIVAL_EXTRA_SDC='$(ARRIVAL_EXTRA_SDC)' ARRIVAL_PARTITION_CLOCKS='$(arrival_partitions.$(1))' \
+  ARRIVAL_PHYSICAL='$(PHYSICAL_CELLS)' \
+  $(STA) -no_splash -threads $(THREADS) -exit scripts/clock_arrival.tcl > $$log 2>&1; \
+  session=$$?; grep -E '^(PASS|FAIL) clock_arrival_check' $$log; \
+  if [ $$session -ne 0 ] || ! grep -q '^PASS clock_arrival_check' $$log; then \
+    grep -q '^FAIL clock_arrival_check' $$log || \
+      echo "FAIL clock_arrival_check $(1) $(2): the session stopped, see $$log"; \
+    status=1; \
+  fi;
+endef
+
+clock_arrival_check:
+	@mkdir -p $(ARRIVAL_DIR)
+	@status=0; \
+	  $(foreach level,$(ARRIVAL_LEVELS),$(foreach mode,$(ARRIVAL_MODES),$(call arrival_session,$(level),$(mode)))) \
+	  exit $$status
 
 # SLVT share of the cells at each level and over the whole design
 SLVT_LIMIT_PCT = 32
@@ -131,10 +165,10 @@ B1_NETLISTS = SIM_DIR=$(BUILD_ROOT)/scan_sim_b1 \
 # Steps and the steps that each waits for
 A0_STEPS = slice_flow top_flow slice_signoff top_signoff \
   slice_scan_shift slice_four_state four_state_rtl \
-  floorplan_check vt_check eco_taps flat_timing clock_check top_scan_shift top_four_state ir_split
+  floorplan_check vt_check eco_taps flat_timing clock_check clock_arrival_check top_scan_shift top_four_state ir_split
 B1_STEPS = b1_slice_flow b1_top_flow b1_slice_signoff b1_top_signoff b1_record b1_equiv b1_xor \
   b1_slice_scan_shift b1_slice_four_state b1_four_state_rtl \
-  b1_vt_check b1_flat_timing b1_clock_check b1_top_scan_shift b1_top_four_state b1_ir_split
+  b1_vt_check b1_flat_timing b1_clock_check b1_clock_arrival_check b1_top_scan_shift b1_top_four_state b1_ir_split
 SIGNOFF_STEPS = $(A0_STEPS) $(B1_STEPS)
 after_top_flow = slice_flow
 after_slice_signoff = slice_flow
@@ -147,7 +181,8 @@ after_vt_check = floorplan_check
 after_eco_taps = vt_check
 after_flat_timing = eco_taps
 after_clock_check = flat_timing
-after_top_scan_shift = clock_check
+after_clock_arrival_check = clock_check
+after_top_scan_shift = clock_arrival_check
 after_top_four_state = top_scan_shift
 after_ir_split = slice_signoff top_signoff
 after_b1_slice_flow = slice_flow
@@ -164,7 +199,8 @@ after_b1_four_state_rtl = b1_slice_four_state
 after_b1_vt_check = b1_four_state_rtl
 after_b1_flat_timing = b1_vt_check
 after_b1_clock_check = b1_flat_timing
-after_b1_top_scan_shift = b1_clock_check
+after_b1_clock_arrival_check = b1_clock_check
+after_b1_top_scan_shift = b1_clock_arrival_check
 after_b1_top_four_state = b1_top_scan_shift
 after_b1_ir_split = b1_slice_signoff b1_top_signoff
 
@@ -176,6 +212,7 @@ signoff_slice_scan_shift signoff_top_scan_shift signoff_slice_four_state signoff
 signoff_floorplan_check: floorplan_check
 signoff_flat_timing: flat_timing
 signoff_clock_check: clock_check
+signoff_clock_arrival_check: clock_arrival_check
 signoff_vt_check: vt_check
 signoff_ir_split: ir_split
 signoff_eco_taps: eco_taps
@@ -186,7 +223,7 @@ signoff_b1_equiv: b1_equiv
 signoff_b1_xor: b1_xor
 signoff_b1_slice_scan_shift signoff_b1_top_scan_shift signoff_b1_slice_four_state signoff_b1_top_four_state signoff_b1_four_state_rtl:
 	$(MAKE) --no-print-directory $(patsubst signoff_b1_%,%,$@) $(B1_NETLISTS)
-signoff_b1_vt_check signoff_b1_flat_timing signoff_b1_clock_check:
+signoff_b1_vt_check signoff_b1_flat_timing signoff_b1_clock_check signoff_b1_clock_arrival_check:
 	$(MAKE) --no-print-directory $(patsubst signoff_b1_%,%,$@) $(B1_FLAT)
 signoff_b1_ir_split:
 	$(MAKE) --no-print-directory ir_split SIGNOFF_SLICE_OUT=$(SIGNOFF_SLICE_B1_OUT) SIGNOFF_TOP_OUT=$(SIGNOFF_TOP_B1_OUT)

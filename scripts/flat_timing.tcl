@@ -112,17 +112,6 @@ foreach extra $::env(FLAT_EXTRA_SDC) {
   read_sdc $extra
 }
 set_propagated_clock [all_clocks]
-
-# A scan enable held at 1 on a clock gate's SE pin lets OpenSTA pass no clock
-# edge through the gate, which would leave every gated register untimed in
-# shift mode. The case value is moved from the port to the scan flops, so the
-# gates stay open for timing and the flops still take their scan inputs.
-if {$::env(FLAT_SCAN_ENABLE) ne ""} {
-  unset_case_analysis [get_ports $::env(FLAT_SCAN_ENABLE)]
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ $::env(FLAT_SCAN_FLOPS)"]
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-  figure scan_enable_pins [llength $scan_flops]
-}
 figure clocks [lsort [lmap clock [all_clocks] { get_full_name $clock }]]
 figure derated_macro_views [llength [get_lib_cells -quiet */$::env(FLAT_DERATED_MACRO)]]
 
