@@ -97,7 +97,8 @@ Lane ``k`` of an identifier bus is bits ``32k+31:32k``.
 
 Both streams use valid/ready. A transfer happens at a ``core_clk`` edge where
 both are high. Once ``out_valid`` is high, ``out_id`` and ``out_count`` hold
-until the transfer. ``in_ready`` and ``out_valid`` come from registers and
+until the transfer. Before the transfer the source may change ``in_id`` or
+lower ``in_valid``. ``in_ready`` and ``out_valid`` come from registers and
 never depend on ``in_valid`` or ``out_ready`` in the same cycle.
 
 Identifiers and verdicts
@@ -157,7 +158,8 @@ A beat accepted at edge ``n`` gives ``out_valid`` high at edge ``n + L``.
 Without contention ``L`` must be at most 16, and the unit as built gives
 ``out_valid`` high at edge ``n + 13`` for every such beat. Integration may
 rely on these 13 cycles. Without contention means that the unit is otherwise
-idle, ``out_ready`` is high, and the beat has distinct identifiers with at
+idle (register accesses, an ``EPOCH`` write included, do not count),
+``out_ready`` is high, and the beat has distinct identifiers with at
 most two lanes per slice and those in different sub-tables. A random beat
 into an idle unit can wait for its busiest slice and take longer.
 
@@ -166,7 +168,10 @@ the unit accepts on average at least 11 identifiers per cycle (11/16 of a
 beat per cycle) at the planned size.
 
 ``in_ready`` is low during a core reset, during the table sweep that follows
-it, during a clear, and while no beat tag or lane pool slot is free.
+it, during a clear, and while two accepted beats wait at the input for a free
+beat tag or lane pool slot. Otherwise it is high. When every beat tag is held
+by a beat that waits only for egress, ``in_ready`` rises at most 3 cycles
+after the next egress transfer.
 
 Resets
 ------
@@ -233,13 +238,14 @@ AXI4-Lite port
 
 The port is an AXI4-Lite slave. Its ready outputs come from registers. In
 idle ``axi_awready``, ``axi_wready`` and ``axi_arready`` are high. The write
-address, write data and read address channels are each taken once
-(``axi_awready`` and ``axi_wready`` fall after their transfer and rise again
-after the write response transfer; ``axi_arready`` falls after its transfer
-and rises after the read data transfer), so the port holds at most one write
-and one read. When both are held, the write is served first and the read
-after it, so a read returns what the write left. Responses stay valid until
-taken.
+address, write data and read address channels are each taken once, so the
+port holds at most one write and one read. Each ready falls from the edge of
+its own transfer. ``axi_awready`` and ``axi_wready`` are high again from the
+edge of the write response transfer, and ``axi_arready`` from the edge of the
+read data transfer, unless a reset holds the port closed. A read whose
+address transfer is at or after the later of a write's address and data
+transfers returns what that write left. For a read taken earlier the order
+is free. Responses stay valid until taken.
 
 Address bits 1:0 are ignored. A write changes only the bytes whose strobe is
 set. Writes to read-only registers have no effect and answer ``OKAY``.
@@ -263,8 +269,8 @@ Register map
    * - 0x004
      - ``CONTROL``
      - W
-     - Bit 0 ``CLEAR``: writing 1 starts a clear unless one runs, in which
-       case it is ignored. Reads 0.
+     - Bit 0 ``CLEAR``: writing 1 starts a clear unless ``CLEARING`` is 1,
+       in which case it is ignored. Reads 0.
    * - 0x008
      - ``STATUS``
      - RO
@@ -272,7 +278,8 @@ Register map
    * - 0x00C
      - ``EPOCH``
      - RW
-     - Bits 1:0, the current insertion epoch, 0 after a core reset
+     - Bits 1:0, the current insertion epoch, 0 after a core reset. Bits
+       31:2 read 0.
    * - 0x010 + 8i
      - counter ``i``, low word
      - RO
@@ -285,13 +292,19 @@ Register map
 
 ``CLEARING`` is 1 from the start of a clear, or from the release of a core
 reset, until every sub-table has finished its sweep. ``IDLE`` is 1 when no
-beat is in flight or waiting on egress and no clear runs.
+beat is in flight or waiting on egress and ``CLEARING`` is 0. A ``STATUS``
+read returns both bits as they were at one ``core_clk`` edge between its read
+address transfer and its read data transfer.
 
-A ``CONTROL`` write that starts a clear is answered once the clear has
-started, so a ``STATUS`` read issued after its ``BVALID`` returns
-``CLEARING`` as 1 until the clear ends. The clear lowers ``in_ready``, waits
-until every accepted beat has left on egress, sweeps the tables (about 130
-cycles), and raises ``in_ready`` again. Accesses are served during a clear.
+A ``CONTROL`` write that starts a clear lowers ``in_ready`` and is then
+answered without waiting for the drain, so a ``STATUS`` read issued after its
+``BVALID`` returns ``CLEARING`` as 1 until the clear ends. ``BVALID`` rises at
+most 9 ``axi_clk`` cycles after the later of the write's address and data
+transfers. The clear waits until every accepted beat has left on egress, sweeps
+the tables (128 cycles), and raises ``in_ready`` again at most 136 cycles
+after the later of that ``BVALID`` rising and the last egress transfer. A
+clear changes neither ``EPOCH`` nor the counters. Accesses are served during
+a clear.
 
 An ``EPOCH`` write is answered only when every sub-table decides with the new
 epoch. Epochs are two bits wide and wrap, so software clears the tables
@@ -329,9 +342,9 @@ The counters are 64 bits wide, count from a core reset, and wrap.
      - Cycles in which the allocator held back a request for lack of slice
        credit
 
-A counter read returns its value at some cycle between the read address
-transfer and the read data transfer. The order against traffic in that
-window is free.
+A read of a low word returns the count of events up to and including one
+``core_clk`` edge, which is no earlier than its read address transfer and
+before its read data transfer. Its snapshot is taken at the same edge.
 
 Scan
 ----
