@@ -6,9 +6,13 @@ and then changes the routed A0 slice and top in metal alone, only with the
 spare cells and spare flops that A0 placed. The slice changes once, on the
 partition master, and the top takes the B1 slice views. Each stage reroutes
 only the nets it touched (incremental global route, then detailed route),
-then fills, extracts, and writes the netlist, DEF and GDS. The figures below
-are from the run on the A0 layout of commit 8f9c9ea with the scripts of
-commit 222914d.
+then fills, extracts, and writes the netlist, DEF and GDS.
+
+The top figures below are from ``make b1_top_synth b1_top_eco b1_top_record
+b1_top_equiv b1_xor THREADS=4`` in ``build/b1/fdu``, on the A0 top that was
+laid out again once the register file took its own reset (``reg_rst_n``).
+The slice figures are from the B1 slice in ``build/b1/fdu_slice``, made by
+the same targets for the slice. Its A0 layout did not change.
 
 Changes
 -------
@@ -20,10 +24,11 @@ for a pass, while ``evict`` and ``evict_current`` keep the ungated enable and
 count it. At the top, ``STATUS`` bit 2 becomes the credit-hold flag. One
 spare flop becomes ``write_data_q[2]`` of the AXI4-Lite slave, on the AXI
 clock leaf that clocks bits 1:0, because A0 never captured
-``axi_wdata[2]``. The other becomes the flag itself, on its core clock leaf,
-with the core reset gated into its input since the spare flops have no reset
-pin. The flag's term joins bit 2 of the read data register's input through a
-spare OR2.
+``axi_wdata[2]``. The other becomes the flag itself, on its core clock leaf.
+The spare flops have no reset pin, so the reset of the register file is
+gated into the flag's input. That reset is ``reg_rst_n`` from the AXI4-Lite
+slave, which ``u_control`` now takes on its ``core_rst_n`` port. The flag's
+term joins bit 2 of the read data register's input through a spare OR2.
 
 .. list-table::
    :header-rows: 1
@@ -34,19 +39,19 @@ spare OR2.
      - Top
    * - Spare cells used (at most 30)
      - 8 (INV and AND2 in each sub-table)
-     - 14 (12 gates and 2 flops)
+     - 13 (11 gates and 2 flops)
    * - Cells added, removed, moved, resized
      - 0, 0, 0, 0
      - 0, 0, 0, 0
    * - Nets touched / other nets rerouted
      - 20 / 0
-     - 27 / 0
+     - 26 / 0
    * - Router violations after fill
      - 0
      - 0
    * - Equivalence with the resynthesized patched RTL
-     - proved, 5 s
-     - proved, 20 s
+     - proved, 4 s
+     - proved, 19 s
    * - XOR of every layer below M1 against A0
      - empty
      - empty
@@ -65,7 +70,9 @@ leaves ``window_all_current`` with its A0 load.
 The counts come from ``scripts/eco_count.py``, which compares the A0 and B1
 DEFs cell by cell and net by net and fails over 30 spare cells or on any
 added, removed, moved or resized cell. The touched nets and spares are listed
-in ``build/b1/LEVEL/reports/eco_count.txt``.
+in ``build/b1/LEVEL/reports/eco_count.txt``. At the top, three cells outside
+the spare groups are rewired: the D pin of ``read_data_q[2]`` and the scan
+inputs of two flops (see "Scan order at the top").
 
 The two spare flops keep their spare names in the layout, so the frozen
 comparison sees no cell added or removed. A first version renamed them to
@@ -76,14 +83,70 @@ the top found no relation between the registers within its 600 s budget
 (2,540 registers without a partner, exit 2), and a renamed copy of the
 netlist given only as a guide did not help either. The proof now takes the
 ECO netlist with those two instance names mapped to the registers' names,
-which changes no connection, and proves it in 20 s.
+which changes no connection.
+
+The top change on the new A0 layout
+-----------------------------------
+
+The top script was first written for the earlier A0 top layout, the one
+that commit a9f5b8c builds, and it named that layout's nets by their
+synthesis and repair numbers. After the new reset the top was placed and
+routed again, so those numbers now belong to other nets, and the spare
+groups and the drivers moved. ``flow/eco/superseded/b1_fdu.tcl`` holds the
+script for the A0 layout of commit a9f5b8c and is kept outside the build.
+
+``flow/eco/b1_fdu.tcl`` now finds its nets by query, as the pin of a named
+register (the QN of ``select_q[2]``, ``execute_q``, ``write_low_byte_q`` and
+``credit_hold_event``, the D of ``read_data_q[2]``, the clock of
+``write_data_q[1]``) or through its driver (the load enable on B2 of the
+AO32 in front of ``write_data_q[1]``). Only the reset has no stable name. The
+flag's reset term is now the register file's reset, high in reset, and the
+script takes ``net28018``, the branch of its buffer tree that passes 12 um
+from the control group. The equivalence proof confirms that this net
+carries that reset.
+
+The distances were measured again, and three choices changed:
+
+- ``credit_hold_event`` now sits 33 um from the control group, so the AOI21
+  reads its QN directly instead of the BUFx3 that the earlier layout had.
+- ``execute_q`` comes from its QN through the control group's INV. The
+  INVxp33 that makes it in A0 is again about 35 um away.
+- That leaves no spare inverter for ``axi_wdata[2]``, so the control group's
+  XOR2 takes the port against the group's own tie-low net. It works as a
+  buffer and brings about 46 ps of the hold delay at FF that the other bits
+  get from their port buffers. The tie-high net of the reset synchronizers
+  is no longer loaded.
+
+The allocator group's NOR2 still gives ``write_low_byte_q & write_data_q[2]``,
+and its OR2x2, with both inputs joined, drives the 57 um back.
+
+Scan order at the top
+---------------------
+
+The spare flop that became ``write_data_q[2]`` launches from the AXI clock
+leaf about 58 ps ahead of the core leaf of the next flop on its chain
+(``u_allocator/pending[1][10]``) at FF. On the earlier layout that hop kept
+8.2 ps. On the new one the first version of the script left the chain as A0
+stitched it, and the touched paths failed::
+
+   net spare_control_flop0_scan setup 676.5 hold -12.3
+   FAIL negative slack on a touched path
+
+The script now moves the write data flop on along the same chain (the one to
+``scan_out[1]``), 81 places further, to sit between the AXI4-Lite read data
+registers ``r_data_q[28]`` and ``r_data_q[29]``, which lie 7 um away on the
+AXI clock leaves. The flag's flop takes over the hop to
+``u_allocator/pending[1][10]``, which is on the flag's core leaf. Every chain
+keeps its length and polarity, and ``make top_scan_shift`` with the B1
+slice and top netlists passes on all 16 chains with no wrong bit.
 
 Timing before and after
 -----------------------
 
 Slack in ps from the flow's extraction, on the whole level and on the worst
-path through any touched net, in functional mode. Shift mode has the same
-hold figures.
+path through any touched net, in functional mode. In shift mode the touched
+paths have the same hold figures, and the top's whole-level hold is 7.1 ps
+in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -105,55 +168,85 @@ hold figures.
      - 18.2
      - 42.9
    * - Top, whole level
-     - 107.8
-     - 105.2
-     - 9.0
-     - 8.2
+     - 84.4
+     - 84.4
+     - 7.4
+     - 7.4
    * - Top, touched
-     - 116.0
-     - 115.2
-     - 11.3
-     - 8.2
+     - 134.2
+     - 133.5
+     - 12.1
+     - 9.9
 
 The slice's decide loop keeps 109 ps, so the 80 ps that A0 held back for this
-change was enough. At the top the worst hold path is new. The spare flop that
-became ``write_data_q[2]`` stays on its scan chain, and now launches from the
-AXI clock leaf about 58 ps before the core leaf of the next flop on the chain
-(``u_allocator/entry_id[0][3][22]``), which leaves 8.2 ps at FF (6.3 ps in
-the first version of the change, before the rerouting described under "Slew
-at the top"). The spare inverters that could have added delay there are
-used to buffer ``axi_wdata[2]`` on its 160 um run from the pin. The slack
-stays positive, but it is 0.8 ps below A0's, and we list it as a weakness of
-the change.
+change was enough. At the top the worst touched setup path is on the flag's
+core leaf in both revisions. The worst touched hold path is an A0 scan hop
+between two AXI4-Lite read data registers (``r_data_q[18]`` to
+``r_data_q[17]``), whose capture leaf now also clocks ``write_data_q[2]``. The
+extra clock pin makes that leaf a little later, and the hop falls from 12.1
+to 9.9 ps. The new logic itself keeps at least 310.9 ps of setup at SS (into
+the flag) and 26.3 ps of hold at FF (``axi_wdata[2]`` into write data).
 
 Slew at the top
 ---------------
 
-A partial sign-off run of the first top change failed the electrical check
-with 10 pins over the 320 ps slew limit at SS (runs/signoff_b1). The three
-nets had been stretched to the control unit's spare group: the allocator
-group's NOR2xp33 drove about 60 um back to the AO22 (639 ps), the QN of
-``credit_hold_event`` drove 98 um to the AOI21 (350 ps), and the INVxp33
-that makes ``execute_q`` drove 33 um to the AND2x2 (331 ps). The second
-version (``flow/eco/b1_fdu.tcl``) uses two more spares and changes no
-function:
+On the earlier A0 top layout, a partial sign-off run of the first top change
+failed the electrical check with 10 pins over the 320 ps slew limit at SS
+(runs/signoff_b1). The three nets had been stretched to the control unit's
+spare group: the allocator group's NOR2xp33 drove about 60 um back to the
+AO22 (639 ps), the QN of ``credit_hold_event`` drove 98 um to the AOI21
+(350 ps), and the INVxp33 that makes ``execute_q`` drove 33 um to the AND2x2
+(331 ps). The second version used two more spares and changed no function.
+The allocator group's OR2x2 drove the long wire, the AOI21 read the BUFx3
+after the flag event's QN, and the control group's XOR2 made ``execute_q``
+from its flop's QN against the tie-high net of the reset synchronizers. That
+layout then passed the electrical, crossings and structure checks of partial
+sign-off runs (runs/signoff_b1).
 
-* the allocator group's OR2x2, with both inputs on the NOR2's output, drives
-  the long wire;
-* the AOI21 takes ``~credit_hold_event`` from ``net1763``, the output of the
-  BUFx3 that already buffers the flop's QN;
-* the control group's XOR2 makes ``execute_q`` from the flop's QN
-  (``u_control/_0622_``) against the tie-high net of the reset synchronizers
-  (``u_clock_reset/_035_``, 19 um away), since no stronger copy of
-  ``execute_q`` exists.
+On the new layout, the flow's timing at SS (``report_check_types
+-max_slew`` on ``build/b1/fdu/9_final.odb`` with the SS libraries, functional
+and shift mode) reports no slew violator. The longest touched wires give
+these slews:
 
-The rerouted layout is proved equal to the patched RTL again, and the flow's
-timing of the SS corner reports no slew violator. On the flow's extraction
-the three pins now see 135, 137 and 58 ps, and the new wire from the QN of
-``execute_q`` 157 ps. The XOR2 puts a functional load on the tie-high net
-that holds the AXI4-Lite reset synchronizer's set pins inactive. That net
-stays constant, the four-state and scan runs pass, and sign-off's crossings
-and structure checks pass on this layout (runs/signoff_b1).
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 14 20
+
+   * - Net
+     - Driver
+     - Routed (um)
+     - Worst slew (ps)
+   * - ``~write_low_byte_q``
+     - its flop's QN
+     - 85
+     - 219.8
+   * - ``~write_data_q[2]``
+     - spare flop QN
+     - 63
+     - 190.8
+   * - ``axi_wdata[2]``
+     - port
+     - 165
+     - 183.7
+   * - ``~credit_hold_event``
+     - its flop's QN
+     - 54
+     - 176.9
+   * - ``~select_q[2]``
+     - its flop's QN
+     - 56
+     - 167.7
+   * - ``~execute_q``
+     - its flop's QN
+     - 40
+     - 145.7
+   * - Old bit 2 of the read data
+     - OR5x1
+     - 56
+     - 140.0
+
+The first row is now the worst slew pin of the whole top, with 100 ps to the
+limit. A0's worst is 204.9 ps, at the input of a port buffer.
 
 Checks that failed on purpose
 -----------------------------
@@ -173,10 +266,11 @@ doesn't name.
 Frozen comparison
 -----------------
 
-``signoff run --only frozen`` against the routed A0 layouts passes at both
-levels (6 of 6 items each): no port, placement, base layer, pin,
-pin order or outline changed, with 0 cells added, removed, resized or moved,
-and 20 and 24 nets rerouted.
+``signoff run --only frozen`` against the routed A0 layouts passed at both
+levels (6 of 6 items each) on the earlier A0 top layout: no port, placement,
+base layer, pin, pin order or outline changed, with 0 cells added, removed,
+resized or moved, and 20 and 24 nets rerouted. It has not been run on the
+new top layout.
 
 B1 slice whole run, not finished
 --------------------------------
@@ -200,8 +294,8 @@ and mutants passed.
 Not yet run
 -----------
 
-The top's whole B1 sign-off run has not been made, the slice's did not
-finish, and the gate-level scan shift of the B1 netlists has not been run.
-``axi_wdata[2]`` meets a spare inverter pair instead of a port buffer, since
-no spare buffer exists, and the electrical check of the B1 top has not judged
-that yet.
+No sign-off run has judged the top change on the new A0 layout. Its
+electrical check has not yet seen ``axi_wdata[2]`` meet a spare XOR2 instead
+of a port buffer, and its structure and crossings checks have not yet seen
+that XOR2's tie-low input or the write data flop's new place in the chain.
+The four-state run of the B1 netlists has not been repeated on this layout.
