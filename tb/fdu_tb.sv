@@ -232,6 +232,8 @@ module fdu_tb;
     int address_delay;
     int data_delay;
     int response_delay;
+    bit hold_address;
+    bit hold_data;
     bit address_done;
     bit data_done;
     bit done;
@@ -239,10 +241,14 @@ module fdu_tb;
     bit [1:0] response;
     bit [31:0] read_data;
     int start_edge;
+    int address_edge;
+    int data_edge;
     int accept_edge;
     int valid_edge;
     int response_edge;
     bit accepted_in_reset;
+    bit first_half_in_reset;
+    int core_falls_at_first_half;
     int core_falls_at_accept;
     bit core_fall_before_response;
     int epoch_step;
@@ -258,6 +264,8 @@ module fdu_tb;
       address_delay = 0;
       data_delay = 0;
       response_delay = 0;
+      hold_address = 0;
+      hold_data = 0;
       address_done = 0;
       data_done = 0;
       done = 0;
@@ -265,10 +273,14 @@ module fdu_tb;
       response = '0;
       read_data = '0;
       start_edge = NEVER;
+      address_edge = NEVER;
+      data_edge = NEVER;
       accept_edge = NEVER;
       valid_edge = NEVER;
       response_edge = NEVER;
       accepted_in_reset = 0;
+      first_half_in_reset = 0;
+      core_falls_at_first_half = -1;
       core_falls_at_accept = 0;
       core_fall_before_response = 0;
       epoch_step = -1;
@@ -333,8 +345,8 @@ module fdu_tb;
       write_response_wait = write_current.response_delay;
     end
     if (write_current != null) begin
-      axi_awvalid = !write_current.address_done && address_wait == 0;
-      axi_wvalid = !write_current.data_done && data_wait == 0;
+      axi_awvalid = !write_current.address_done && address_wait == 0 && !write_current.hold_address;
+      axi_wvalid = !write_current.data_done && data_wait == 0 && !write_current.hold_data;
       if (address_wait > 0) address_wait--;
       if (data_wait > 0) data_wait--;
       axi_bready = write_current.address_done && write_current.data_done && write_response_wait == 0;
@@ -402,9 +414,17 @@ module fdu_tb;
     master_edge_count++;
     if (!rst_core_n) master_edges_since_core_fall++;
     if (write_current != null) begin
-      if (aw_fire) write_current.address_done = 1;
+      if ((aw_fire || w_fire) && write_current.core_falls_at_first_half < 0) begin
+        write_current.core_falls_at_first_half = core_falls;
+        write_current.first_half_in_reset = !rst_core_n;
+      end
+      if (aw_fire) begin
+        write_current.address_done = 1;
+        write_current.address_edge = cycle;
+      end
       if (w_fire) begin
         write_current.data_done = 1;
+        write_current.data_edge = cycle;
         if (clears_flag(write_current)) flag_clear_data();
       end
       if (write_current.address_done && write_current.data_done && write_current.accept_edge == NEVER) begin
@@ -421,6 +441,9 @@ module fdu_tb;
     if (read_current != null) begin
       if (ar_fire) begin
         read_current.address_done = 1;
+        read_current.address_edge = cycle;
+        read_current.core_falls_at_first_half = core_falls;
+        read_current.first_half_in_reset = !rst_core_n;
         access_accepted(read_current);
       end
       if (r_fire && read_current.accept_edge != NEVER) begin
@@ -451,8 +474,9 @@ module fdu_tb;
   end
 
   function automatic void access_accepted(axi_access access);
+    // A write with a half taken in a core reset, or before one, is failed as well and has no effect
     access.accept_edge = cycle;
-    access.accepted_in_reset = !rst_core_n;
+    access.accepted_in_reset = !rst_core_n || access.first_half_in_reset || access.core_falls_at_first_half != core_falls;
     access.core_falls_at_accept = core_falls;
     access.core_generation = core_generation;
     if (access.write && !access.accepted_in_reset && access.address[11:2] == REG_EPOCH[11:2]) begin
@@ -485,7 +509,7 @@ module fdu_tb;
     responses[access.response]++;
     if (access.accepted_in_reset) begin
       if (access.response != SLVERR) begin
-        bench_error($sformatf("%s of 0x%03h accepted during core reset answered %0d, not SLVERR",
+        bench_error($sformatf("%s of 0x%03h taken during or across a core reset answered %0d, not SLVERR",
                               kind, access.address, access.response));
       end
     end else if (reset_hit) begin
@@ -569,7 +593,7 @@ module fdu_tb;
       flag_clear_boundary = cycle + 1;
     end
 
-    if (!rst_core_n) flag_state = (cycle + 1 >= flag_fall_cycle + 2) ? FLAG_ZERO : FLAG_UNKNOWN;
+    if (!rst_core_n) flag_state = (cycle + 1 >= flag_fall_cycle + 4) ? FLAG_ZERO : FLAG_UNKNOWN;
     else if (hold_possible && flag_state == FLAG_ZERO) flag_state = FLAG_UNKNOWN;
     flag_zero_history[cycle + 1] = flag_state == FLAG_ZERO;
     flag_one_history[cycle + 1] = flag_state == FLAG_ONE;
@@ -796,7 +820,7 @@ module fdu_tb;
     end
     if (checks_armed && !rst_core_n && master_edges_since_core_fall >= 2 &&
         (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
-      bench_error("AXI4-Lite ready high from the second axi_clk edge of a core reset");
+      bench_error("AXI4-Lite ready high from the third axi_clk edge after rst_core_n fell");
     end
 
     // Channels taken once
@@ -1612,11 +1636,208 @@ module fdu_tb;
       end
     end
     wait_ingress_ready();
+    core_reset_offsets();
+    wait_ingress_ready();
 
     // Traffic after the last reset
     traffic_on = 1;
     wait_cycles(100);
     traffic_on = 0;
+  endtask
+
+  // Core reset alone at each core cycle around accesses on each channel
+  // E is the first core edge at which rst_core_n is low. The first axi_clk
+  // edge after E is the last that may take a transfer.
+  localparam int CUT_READ = 0;
+  localparam int CUT_WRITE = 1;
+  localparam int CUT_ADDRESS_FIRST = 2;
+  localparam int CUT_DATA_FIRST = 3;
+  localparam int CUT_WRITE_READ = 4;
+  localparam int CUT_DATA_AFTER = 5;
+  localparam int CUT_ADDRESS_AFTER = 6;
+  localparam int CUT_KINDS = 7;
+  localparam int CUT_GAP = 2;
+  localparam int CUT_EARLIEST = -4;
+
+  int cut_write_rise [CUT_KINDS];
+  int cut_read_rise [CUT_KINDS];
+  int cut_trials;
+  int cut_after_fall [3];
+  int cut_answers [4];
+
+  function automatic void cut_transfer(string channel, int index, int offer, int taken, int fall_edge, int last_edge,
+                                       int release_edge);
+    if (offer <= last_edge) begin
+      if (taken != offer) begin
+        bench_error($sformatf("core reset before edge %0d: %s offered at edge %0d, up to the last edge %0d, taken at %0d",
+                              fall_edge, channel, offer, last_edge, taken));
+      end else if (taken >= fall_edge) begin
+        cut_after_fall[index]++;
+      end
+    end else if (taken <= release_edge) begin
+      bench_error($sformatf("core reset before edge %0d: %s taken at edge %0d, after the last edge %0d and by release edge %0d",
+                            fall_edge, channel, taken, last_edge, release_edge));
+    end else if (taken > release_edge + CORE_RESET_CYCLES) begin
+      bench_error($sformatf("core reset released at edge %0d: %s offered at edge %0d taken only at %0d", release_edge,
+                            channel, offer, taken));
+    end
+  endfunction
+
+  // The port raises a response at the axi_clk edge after the core side has
+  // answered, so one raised at E itself was complete before E.
+  function automatic void cut_answer(axi_access access, int due_rise, int fall_edge, int last_edge, int release_edge);
+    string kind = access.write ? "write" : "read";
+    int first_half = access.write ? ((access.address_edge < access.data_edge) ? access.address_edge : access.data_edge) :
+                                    access.address_edge;
+    bit [1:0] expected;
+    bit on_time = 0;
+    if (!access.done) return;
+    if (first_half > release_edge) begin
+      expected = normal_response(access.address);
+    end else if (access.accept_edge > last_edge) begin
+      expected = SLVERR;
+    end else if (due_rise <= fall_edge) begin
+      expected = normal_response(access.address);
+      on_time = 1;
+    end else begin
+      expected = SLVERR;
+    end
+    cut_answers[access.response]++;
+    if (access.response != expected) begin
+      bench_error($sformatf("core reset before edge %0d: %s of 0x%03h taken at edge %0d, due at %0d, answered %0d, expected %0d",
+                            fall_edge, kind, access.address, access.accept_edge, due_rise, access.response, expected));
+    end else if (on_time && access.valid_edge != due_rise + 2) begin
+      bench_error($sformatf("core reset before edge %0d: %s of 0x%03h answered at edge %0d, due at %0d", fall_edge, kind,
+                            access.address, access.valid_edge, due_rise + 2));
+    end
+  endfunction
+
+  // One access pattern, queued at a master edge and offered from first_offer,
+  // with the core reset falling before edge first_offer + fall, or with no
+  // reset to learn when each answer is due
+  task automatic core_reset_cut(int kind, bit apply, int fall);
+    axi_access write_access = null;
+    axi_access read_access = null;
+    axi_access probe = null;
+    int origin;
+    int first_offer;
+    int fall_edge;
+    int last_edge;
+    int release_cycle;
+    int release_edge;
+    int waited = 0;
+    bit read_free = 0;
+
+    next_master_cycle();
+    origin = cycle + 6;
+    first_offer = origin + 2;
+    fall_edge = first_offer + fall;
+    last_edge = ((fall_edge + 1 - origin) % 2 == 0) ? fall_edge + 1 : fall_edge + 2;
+    release_cycle = fall_edge - 1 + CORE_RESET_CYCLES;
+    release_edge = release_cycle + 1;
+
+    forever begin
+      if (apply && cycle == fall_edge - 1) begin
+        rst_core_n = 1'b0;
+        core_reset_fall();
+      end
+      if (cycle == origin) begin
+        if (kind != CUT_READ) begin
+          write_access = start_write(REG_EPOCH, 32'(1 + cut_trials % 3));
+          if (kind == CUT_ADDRESS_FIRST) write_access.data_delay = CUT_GAP;
+          if (kind == CUT_DATA_FIRST) write_access.address_delay = CUT_GAP;
+          write_access.hold_data = kind == CUT_DATA_AFTER;
+          write_access.hold_address = kind == CUT_ADDRESS_AFTER;
+        end
+        if (kind == CUT_READ || kind == CUT_WRITE_READ) read_access = start_read(REG_ID);
+      end
+
+      // The other half of a write, and a probe, in the first cycle after the release
+      if (apply && cycle == release_cycle) begin
+        rst_core_n = 1'b1;
+        core_release_edge = release_edge;
+        sweep_pending = 1;
+        if (write_access != null) begin
+          write_access.hold_address = 0;
+          write_access.hold_data = 0;
+        end
+        read_free = read_access == null || read_access.done;
+        probe = start_read(REG_EPOCH);
+      end
+
+      // Readies seen at the next edge, which is an axi_clk edge when its distance from origin is even
+      if (apply && (cycle + 1 - origin) % 2 == 0 && cycle + 1 > last_edge && cycle + 1 <= release_edge &&
+          {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
+        bench_error($sformatf("core reset before edge %0d: ready high at edge %0d, after the last edge %0d", fall_edge,
+                              cycle + 1, last_edge));
+      end
+
+      if (cycle > (apply ? release_cycle : origin) && (write_access == null || write_access.done) &&
+          (read_access == null || read_access.done) && (probe == null || probe.done) &&
+          {axi_awready, axi_wready, axi_arready} === 3'b111) begin
+        break;
+      end
+      waited++;
+      if (waited > 400) begin
+        bench_error($sformatf("core reset before edge %0d: accesses of kind %0d still open", fall_edge, kind));
+        if (!rst_core_n) begin
+          rst_core_n = 1'b1;
+          core_release_edge = cycle + 1;
+        end
+        break;
+      end
+      next_cycle();
+    end
+
+    if (!apply) begin
+      if (write_access != null) cut_write_rise[kind] = write_access.valid_edge - 2 - first_offer;
+      if (read_access != null) cut_read_rise[kind] = read_access.valid_edge - 2 - first_offer;
+      return;
+    end
+    cut_trials++;
+
+    if (write_access != null) begin
+      int address_offer = (kind == CUT_ADDRESS_AFTER) ? release_edge + 1 : first_offer + 2 * write_access.address_delay;
+      int data_offer = (kind == CUT_DATA_AFTER) ? release_edge + 1 : first_offer + 2 * write_access.data_delay;
+      cut_transfer("AW", 0, address_offer, write_access.address_edge, fall_edge, last_edge, release_edge);
+      cut_transfer("W", 1, data_offer, write_access.data_edge, fall_edge, last_edge, release_edge);
+      cut_answer(write_access, first_offer + cut_write_rise[kind], fall_edge, last_edge, release_edge);
+    end
+    if (read_access != null) begin
+      cut_transfer("AR", 2, first_offer, read_access.address_edge, fall_edge, last_edge, release_edge);
+      cut_answer(read_access, first_offer + cut_read_rise[kind], fall_edge, last_edge, release_edge);
+    end
+
+    // The first access after the release is served
+    if (probe.response != OKAY) begin
+      bench_error($sformatf("EPOCH read offered as core reset ended at edge %0d answered %0d", release_edge, probe.response));
+    end
+    if (read_free && probe.address_edge > release_edge + CORE_RESET_CYCLES) begin
+      bench_error($sformatf("EPOCH read offered as core reset ended at edge %0d taken only at %0d", release_edge,
+                            probe.address_edge));
+    end
+  endtask
+
+  task automatic core_reset_offsets();
+    foreach (cut_answers[index]) cut_answers[index] = 0;
+    foreach (cut_after_fall[index]) cut_after_fall[index] = 0;
+    cut_trials = 0;
+    drain();
+    for (int kind = 0; kind < CUT_KINDS; kind++) begin
+      int latest = 4;
+      if (kind < CUT_DATA_AFTER) begin
+        core_reset_cut(kind, 0, 0);
+        if (kind != CUT_READ) latest = cut_write_rise[kind] + 2;
+        if (kind == CUT_READ || kind == CUT_WRITE_READ) latest = cut_read_rise[kind] + 2;
+      end
+      for (int fall = CUT_EARLIEST; fall <= latest; fall++) core_reset_cut(kind, 1, fall);
+    end
+    $display("core reset offsets: %0d trials; taken from E to the last edge: AW %0d, W %0d, AR %0d; %0d OKAY, %0d SLVERR",
+             cut_trials, cut_after_fall[0], cut_after_fall[1], cut_after_fall[2], cut_answers[OKAY], cut_answers[SLVERR]);
+    if (cut_after_fall[0] == 0 || cut_after_fall[1] == 0 || cut_after_fall[2] == 0 || cut_answers[OKAY] == 0 ||
+        cut_answers[SLVERR] == 0) begin
+      bench_error("the core reset offsets missed a transfer after the fall or an answer");
+    end
   endtask
 
   task automatic run_axi();
