@@ -1,11 +1,11 @@
-# Scan shift through every chain, and the four-state reset run, in the simulator
+# Scan shift through every chain, the four-state reset run and the core reset run, in the simulator
 
 SIM_DIR := $(BUILD_ROOT)/scan_sim
 SIM_OPTIONS = --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps
 SIM_NETLIST_OPTIONS = $(SIM_OPTIONS) -nospecify
 SIM_SEED ?= 1
 
-.PHONY: slice_scan_shift top_scan_shift four_state_rtl slice_four_state top_four_state
+.PHONY: slice_scan_shift top_scan_shift four_state_rtl slice_four_state top_four_state core_reset_rtl b1_core_reset_rtl
 
 # Cell models
 # The kit's own Verilog models are RVT only, so the LVT and SLVT cells are
@@ -21,7 +21,7 @@ $(SIM_CELLS): scripts/cell_models.py scripts/liberty.py
 # $(call sim_check,LOG,PASS_PATTERN): the simulator's exit status and the
 # bench's closing line must both say pass.
 define sim_check
-status=$$?; grep -E '^(chain [0-9]+:|cycle [0-9]+:|scan shift|four-state|ERROR)' $(1) | tail -40; \
+status=$$?; grep -E '^(chain [0-9]+:|cycle [0-9]+:|scan shift|four-state|core reset|ERROR)' $(1) | tail -40; \
   test $$status -eq 0 && grep -q '$(2)' $(1)
 endef
 
@@ -114,3 +114,30 @@ $(TOP_FOUR_STATE_PASS): $(TOP_FOUR_STATE_NETLIST) $(SLICE_FOUR_STATE_NETLIST) $(
 
 top_four_state: $(TOP_FOUR_STATE_PASS)
 endif
+
+# Core reset alone around register accesses
+# The bench looks at the register file's own reset input, so it runs on the
+# RTL of each revision only.
+CORE_RESET_BENCH = tests/core_reset_tb.sv
+CORE_RESET_MODELS = tb/cells/asap7_extra_cells.sv tb/macro/fakeregfile_128x64.sv
+
+# $(call core_reset_run,NAME,RTL)
+define core_reset_run
+@echo "core reset run: $(1)"
+@mkdir -p $(@D)
+@rm -f $@
+@start=$$(date +%s); \
+  $(SIM) $(SIM_OPTIONS) $(2) $(CORE_RESET_MODELS) $(CORE_RESET_BENCH) --top core_reset_tb --seed $(SIM_SEED) > $(@D)/core_reset.log 2>&1; \
+  $(call sim_check,$(@D)/core_reset.log,^core reset PASS); status=$$?; \
+  echo "$(1): core reset run took $$(( $$(date +%s) - start )) s"; test $$status -eq 0
+@grep -h '^core reset PASS' $(@D)/core_reset.log > $@
+endef
+
+$(SIM_DIR)/core_reset_rtl/core_reset.pass: $(TOP_RTL) $(CORE_RESET_BENCH) $(CORE_RESET_MODELS)
+	$(call core_reset_run,rtl,$(TOP_RTL))
+
+$(SIM_DIR)/b1_core_reset_rtl/core_reset.pass: $(B1_TOP_RTL) $(CORE_RESET_BENCH) $(CORE_RESET_MODELS)
+	$(call core_reset_run,b1 rtl,$(B1_TOP_RTL))
+
+core_reset_rtl: $(SIM_DIR)/core_reset_rtl/core_reset.pass
+b1_core_reset_rtl: $(SIM_DIR)/b1_core_reset_rtl/core_reset.pass
