@@ -156,7 +156,7 @@ CI_LOGS = $(BUILD_ROOT)/ci_bench_top.log $(BUILD_ROOT)/ci_bench_rest.log
 ci: b1_rtl
 	$(MAKE) bench_top > $(BUILD_ROOT)/ci_bench_top.log 2>&1 & bench=$$!; \
 	status=0; \
-	$(MAKE) place early floorplan_check slice_final top_final equiv flow_check b1 || status=1; \
+	$(MAKE) place early floorplan_check slice_final top_final equiv flow_check b1 core_reset_rtl b1_core_reset_rtl || status=1; \
 	$(MAKE) bench_slice bench_b1 > $(BUILD_ROOT)/ci_bench_rest.log 2>&1 || { tail -20 $(BUILD_ROOT)/ci_bench_rest.log; status=1; }; \
 	wait $$bench || { tail -20 $(BUILD_ROOT)/ci_bench_top.log; status=1; }; \
 	grep -E '^(PASS|FAIL|SIGNOFF)' $(CI_LOGS); \

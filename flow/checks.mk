@@ -164,10 +164,10 @@ B1_NETLISTS = SIM_DIR=$(BUILD_ROOT)/scan_sim_b1 \
 
 # Steps and the steps that each waits for
 A0_STEPS = slice_flow top_flow slice_signoff top_signoff \
-  slice_scan_shift slice_four_state four_state_rtl \
+  slice_scan_shift slice_four_state four_state_rtl core_reset_rtl \
   floorplan_check vt_check eco_taps flat_timing clock_check clock_arrival_check top_scan_shift top_four_state ir_split
 B1_STEPS = b1_slice_flow b1_top_flow b1_slice_signoff b1_top_signoff b1_record b1_equiv b1_xor \
-  b1_slice_scan_shift b1_slice_four_state b1_four_state_rtl \
+  b1_slice_scan_shift b1_slice_four_state b1_four_state_rtl b1_core_reset_rtl \
   b1_vt_check b1_flat_timing b1_clock_check b1_clock_arrival_check b1_top_scan_shift b1_top_four_state b1_ir_split
 SIGNOFF_STEPS = $(A0_STEPS) $(B1_STEPS)
 after_top_flow = slice_flow
@@ -177,6 +177,7 @@ after_slice_scan_shift = slice_flow
 after_slice_four_state = slice_scan_shift
 after_four_state_rtl = slice_four_state
 after_floorplan_check = top_flow
+after_core_reset_rtl = four_state_rtl
 after_vt_check = floorplan_check
 after_eco_taps = vt_check
 after_flat_timing = eco_taps
@@ -196,7 +197,8 @@ after_b1_xor = b1_equiv
 after_b1_slice_scan_shift = b1_xor
 after_b1_slice_four_state = b1_slice_scan_shift
 after_b1_four_state_rtl = b1_slice_four_state
-after_b1_vt_check = b1_four_state_rtl
+after_b1_core_reset_rtl = b1_four_state_rtl
+after_b1_vt_check = b1_core_reset_rtl
 after_b1_flat_timing = b1_vt_check
 after_b1_clock_check = b1_flat_timing
 after_b1_clock_arrival_check = b1_clock_check
@@ -213,6 +215,8 @@ signoff_floorplan_check: floorplan_check
 signoff_flat_timing: flat_timing
 signoff_clock_check: clock_check
 signoff_clock_arrival_check: clock_arrival_check
+signoff_core_reset_rtl: core_reset_rtl
+signoff_b1_core_reset_rtl: b1_core_reset_rtl
 signoff_vt_check: vt_check
 signoff_ir_split: ir_split
 signoff_eco_taps: eco_taps

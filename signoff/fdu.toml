@@ -103,6 +103,12 @@ command = "make THREADS=4 clock_arrival_check ARRIVAL_LEVELS=fdu ARRIVAL_MODES=s
 says = "have no clock arrival"
 needs = ["build/fdu_slice/9_final.v", "build/fdu_slice/fdu_slice_ss.lib", "build/fdu/9_final.v"]
 
+[[fault]]
+name = "core_reset_order"
+patch = "tests/faults/core_reset_order.patch"
+command = "make THREADS=4 core_reset_rtl"
+says = "core reset FAIL"
+
 # Slow ones, a minute or more each
 [[fault]]
 name = "top_scan_enable"
