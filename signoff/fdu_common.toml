@@ -100,8 +100,8 @@ reason = "the interface drives bits 31:29 of every egress lane as zero"
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n"]
-modes = ["func"]
-reason = "asynchronous reset inputs, each into its own two-stage synchronizer"
+modes = ["func", "shift"]
+reason = "asynchronous reset inputs, each into its own two-stage synchronizer, in both modes since the synchronizers are clocked in shift as well"
 
 [[inserted]]
 hold = { scan_en = 0 }
