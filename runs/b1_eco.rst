@@ -39,13 +39,13 @@ term joins bit 2 of the read data register's input through a spare OR2.
      - Top
    * - Spare cells used (at most 30)
      - 8 (INV and AND2 in each sub-table)
-     - 13 (11 gates and 2 flops)
+     - 14 (12 gates and 2 flops)
    * - Cells added, removed, moved, resized
      - 0, 0, 0, 0
      - 0, 0, 0, 0
    * - Nets touched / other nets rerouted
      - 20 / 0
-     - 26 / 0
+     - 27 / 0
    * - Router violations after fill
      - 0
      - 0
@@ -111,11 +111,20 @@ The distances were measured again, and three choices changed:
   reads its QN directly instead of the BUFx3 that the earlier layout had.
 - ``execute_q`` comes from its QN through the control group's INV. The
   INVxp33 that makes it in A0 is again about 35 um away.
-- That leaves no spare inverter for ``axi_wdata[2]``, so the control group's
-  XOR2 takes the port against the group's own tie-low net. It works as a
-  buffer and brings about 46 ps of the hold delay at FF that the other bits
-  get from their port buffers. The tie-high net of the reset synchronizers
-  is no longer loaded.
+- That leaves the control group without an inverter for ``axi_wdata[2]``.
+  The first version of the new script took the port straight into the
+  group's XOR2 against its tie-low net, as a buffer with some hold delay. A
+  partial sign-off run (``--only frozen,slack,electrical,structure,crossings``)
+  failed its electrical check on it, since a port must meet a buffer first::
+
+     fail port_buffers: 1 ports meet logic with no buffer or pad between: axi_wdata[2]
+
+  The port now meets the allocator group's INVx1, and the control group's
+  XOR2 takes the inverted bit against the load enable, so its output is the
+  true bit whenever the NAND2 after it passes it. The two bring the hold
+  delay that the other bits get from their port buffers, and the tie-high
+  net of the reset synchronizers is no longer loaded. This adds one spare,
+  14 in all.
 
 The allocator group's NOR2 still gives ``write_low_byte_q & write_data_q[2]``,
 and its OR2x2, with both inputs joined, drives the 57 um back.
@@ -174,9 +183,9 @@ in both revisions.
      - 7.4
    * - Top, touched
      - 134.2
-     - 133.5
+     - 133.7
      - 12.1
-     - 9.9
+     - 9.8
 
 The slice's decide loop keeps 109 ps, so the 80 ps that A0 held back for this
 change was enough. At the top the worst touched setup path is on the flag's
@@ -184,8 +193,9 @@ core leaf in both revisions. The worst touched hold path is an A0 scan hop
 between two AXI4-Lite read data registers (``r_data_q[18]`` to
 ``r_data_q[17]``), whose capture leaf now also clocks ``write_data_q[2]``. The
 extra clock pin makes that leaf a little later, and the hop falls from 12.1
-to 9.9 ps. The new logic itself keeps at least 310.9 ps of setup at SS (into
-the flag) and 26.3 ps of hold at FF (``axi_wdata[2]`` into write data).
+to 9.8 ps. The new logic itself keeps at least 309.2 ps of setup at SS and
+42.9 ps of hold at FF, both into the flag, and ``axi_wdata[2]`` keeps 61.3 ps
+of hold at FF into write data.
 
 Slew at the top
 ---------------
@@ -205,8 +215,10 @@ sign-off runs (runs/signoff_b1).
 
 On the new layout, the flow's timing at SS (``report_check_types
 -max_slew`` on ``build/b1/fdu/9_final.odb`` with the SS libraries, functional
-and shift mode) reports no slew violator. The longest touched wires give
-these slews:
+and shift mode) reported no slew violator for the first version of the new
+script, whose longest touched wires gave the slews below. The final version
+only adds the inverter at ``axi_wdata[2]``, and sign-off's electrical check
+passes on it.
 
 .. list-table::
    :header-rows: 1
@@ -269,14 +281,17 @@ Frozen comparison
 ``signoff run --only frozen`` against the routed A0 layouts passed at both
 levels (6 of 6 items each) on the earlier A0 top layout: no port, placement,
 base layer, pin, pin order or outline changed, with 0 cells added, removed,
-resized or moved, and 20 and 24 nets rerouted. It has not been run on the
-new top layout.
+resized or moved, and 20 and 24 nets rerouted. On the new top layout, the
+partial run of the final script (``signoff run -j 4 signoff/fdu_b1.toml
+--only crossings,electrical,slack,frozen,structure``) passed all five
+checks: frozen 6 of 6, electrical 13 of 13, slack 42 of 42 (setup +99.8 ps
+at SS, hold +4.5 ps at FF), structure 7 of 7 and crossings 5 of 5.
 
 B1 slice whole run, not finished
 --------------------------------
 
 ``signoff run signoff/fdu_slice_b1.toml`` on the layout of commit 222914d
-(eight cores) had reported these when the session ended, and the rest of its
+(eight cores) had reported these when it was stopped, and the rest of its
 checks (bench, power, IR, DRC, gatesim, coverage, mutants, rtl) had not::
 
    PASS  parasitics   3 of 3 items passed, 49 s
@@ -294,8 +309,6 @@ and mutants passed.
 Not yet run
 -----------
 
-No sign-off run has judged the top change on the new A0 layout. Its
-electrical check has not yet seen ``axi_wdata[2]`` meet a spare XOR2 instead
-of a port buffer, and its structure and crossings checks have not yet seen
-that XOR2's tie-low input or the write data flop's new place in the chain.
-The four-state run of the B1 netlists has not been repeated on this layout.
+No whole sign-off run has judged the B1 top on the new A0 layout. Its
+bench, mutants, gate-level runs, power, IR drop, DRC, LVS and the record
+check are still to come; the five checks above passed.

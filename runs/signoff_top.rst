@@ -32,7 +32,7 @@ The three untapped n-wells sit at x = 6.5 um, in the west clock strip, where
 the rows are blocked for placement between their end caps and the trunk's
 buffers stand. The strip's rows need taps or fill that joins their wells.
 
-The run had not finished when the session ended, so clocks, sdc,
+The run had not finished when it was stopped, so clocks, sdc,
 constrained, exceptions, gatesim, coverage, bench, mutants, macros, routing,
 power, ir, drc, levels and record did not report. The static drop was
 measured in an earlier layout-only run (runs/top_ir_mesh).

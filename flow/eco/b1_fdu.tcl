@@ -48,13 +48,18 @@ rewire $read_data29 SI $write_data_n
 
 # Write data bit 2
 # The same hold mux as bits 1:0, on their load enable (B2 of the AO32 in
-# front of bit 1). The group has no buffer, so the XOR2 takes the port against
-# the group's tie-low net and stands in for the hold buffer that the other
-# bits have at their port.
+# front of bit 1). The port must meet a buffer first, and the groups have
+# none, so it meets the allocator group's inverter. The control group's XOR2
+# then takes the inverted bit against the load enable, which restores it
+# whenever the NAND2 after it passes it, and adds the hold delay that the
+# other bits get from their hold buffers.
 set write_data1 {u_axi_slave/write_data_q\[1\]$_DFFE_PP_}
 set write_enable [pin_net [driver [pin_net $write_data1 D]] B2]
 
-rewire spare_control_gate8 A {axi_wdata[2]}
+rewire spare_allocator_gate6 A {axi_wdata[2]}
+rewire spare_allocator_gate6 Y b1_write_data2_port_n
+rewire spare_control_gate8 A b1_write_data2_port_n
+rewire spare_control_gate8 B $write_enable
 rewire spare_control_gate8 Y b1_write_data2_port
 rewire spare_control_gate0 A b1_write_data2_port
 rewire spare_control_gate0 B $write_enable
