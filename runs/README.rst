@@ -331,6 +331,56 @@ not exist.
      - 
      - 
      - 40d7bd9
+   * - top_layout, core reset
+     - top
+     - final, extracted
+     - +90.4
+     - 0
+     - +9.0
+     - 120
+     - 0
+     - 16,523
+     - 6d923ac
+   * - signoff partial, A0 top
+     - top
+     - slack, electrical, constrained, sdc, exceptions, clocks
+     - +99.8
+     - 0
+     - +4.3
+     - 
+     - 
+     - 
+     - 8d45bb1
+   * - b1_eco, top, rewritten
+     - top
+     - ECO, final, extracted
+     - +84.4
+     - 0
+     - +7.4
+     - 
+     - 0
+     - 16,523
+     - 93bf6c7
+   * - signoff partial, B1 top, first version
+     - top
+     - frozen, slack, electrical (failed), structure, crossings (failed)
+     - +99.8
+     - 0
+     - +4.4
+     - 
+     - 
+     - 
+     - 9b0b00b
+   * - signoff partial, B1 top
+     - top
+     - crossings, electrical, slack, frozen, structure
+     - +99.8
+     - 0
+     - +4.5
+     - 
+     - 
+     - 
+     - 93bf6c7
 
 Records
 -------
@@ -355,3 +405,4 @@ Records
 - Whole sign-off runs of B1 (signoff_b1)
 - Hand-off views (handoff)
 - Release runs (release)
+- Core reset order and the top's shift constraints (core_reset)

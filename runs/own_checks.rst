@@ -48,13 +48,32 @@ database had none of these nets.
 Gated registers in shift mode
 -----------------------------
 
-The shift constraints hold ``scan_en`` at 1, which reaches the SE pin of
-every clock gate. OpenSTA then passes no clock edge through the gate, and
-32,167 of the 44,705 register clock pins got no arrival. The flat session
-now moves the case value from the port to the SE pins of the scan flops, so
-the gates pass the clock and the flops still shift. Every register is then
-clocked in shift mode too, and a register without a clock fails both
-``flat_timing`` and ``clock_check``.
+The shift constraints of the top first held ``scan_en`` at 1, which reaches
+the SE pin of every clock gate. OpenSTA then passes no clock edge through the
+gate, and 32,167 of the 44,705 register clock pins got no arrival. The flat
+session moved the case value from the port to the SE pins of the scan flops
+to get round it, but sign-off and the hand-off SDC still read the constraints
+as they were. The top's shift constraints now leave ``scan_en`` free, as the
+slice's do, and the flat session reads them unchanged. On the layout of
+commit 6d923ac every one of the 44,706 register clock pins gets an arrival in
+shift, and the flat shift figures are the same with and without the old
+workaround (+265.3 ps setup at SS, +5.7 ps hold at FF).
+
+``make clock_arrival_check`` (``scripts/clock_arrival.tcl``) now holds this
+at each level in each mode: it loads the level's final netlist and the
+mode's constraints, and fails when any register clock pin, macro clock pin
+or slice ``core_clk`` pin has no arrival. On that layout it passes at both
+levels in both modes for A0 and B1 (slice 3,270 pins, top 18,682). With a
+case value of 1 on ``scan_en`` read after the top's shift constraints
+(``tests/cases/clock_arrival/scan_en_held.sdc``, a planted fault of the
+top's sign-off), it fails::
+
+   FAIL clock_arrival_check fdu shift: 14896 of 18682 register clock pins have no clock arrival
+
+At the slice the same case leaves 2,130 of 3,270 pins without one, and
+14,896 + 8 x 2,130 = 31,936 is the flat count on this layout. The check uses
+the slow libraries without parasitics, takes the slice as its timing view at
+the top, accepts an arrival from any clock, and leaves latches out.
 
 Results
 -------
