@@ -24,13 +24,15 @@ fdu_SYNTH_ENV = BUILD=$(TOP) THREADS=$(THREADS) SYNTH_TOP=fdu \
   SYNTH_DONT_USE='$(DONT_USE)' SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_L \
   SYNTH_TIE_HIGH='TIEHIx1_ASAP7_75t_L H' SYNTH_TIE_LOW='TIELOx1_ASAP7_75t_L L'
 
-# Floorplan: clock strip and channel widths, least spine height for the
-# crossbar wires and the spine's utilization at the start, slice halo (x y),
-# pin layers. At 60% the spine was 72 um high and global routing ran 51,000
-# tracks over in the allocator and the collector. At 45% (96 um) 13,800 were
-# left, one or two tracks over the held-back share on each edge, so it starts
-# at 40% (108 um).
-TOP_FLOORPLAN = CLOCK_STRIP=12 CHANNEL_WIDTH=12 SPINE_HEIGHT=50 SPINE_UTILIZATION=40 \
+# Floorplan: clock strip and channel widths, least spine height and the
+# spine's highest utilization at the start, slice halo (x y), pin layers. At
+# 60% the spine was 72 um high and global routing ran 51,000 tracks over in
+# the allocator and the collector. At 45% (96 um) 13,800 were left, one or two
+# tracks over the held-back share on each edge, so the spine was sized at 40%
+# (108 um, 400 rows), and that outline is frozen. The cells of later RTL would
+# need 108.1 um at exactly 40%, which rounds up two rows and breaks the
+# frozen die, so the spine keeps its 108 um as long as they fit at 41%.
+TOP_FLOORPLAN = CLOCK_STRIP=12 CHANNEL_WIDTH=12 SPINE_HEIGHT=108 SPINE_UTILIZATION=41 \
   SLICE_HALO='1.0 0.54' TAP_DISTANCE=25 TAP_CELL=TAPCELL_ASAP7_75t_L \
   PIN_LAYERS_HORIZONTAL='M4 M6' PIN_LAYERS_VERTICAL='M3 M5'
 

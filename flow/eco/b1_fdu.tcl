@@ -99,9 +99,62 @@ set write_low_byte_n [pin_net {u_control/write_low_byte_q$_DFFE_PP_} QN]
 set credit_hold_event_n [pin_net {u_control/credit_hold_event$_DFF_P_} QN]
 
 # The register file's reset, high in reset (~reg_rst_n), is a buffer tree
-# from the inverter after the OR2 that makes reg_rst_n. net28018 is its branch
-# nearest the group, from a BUFx3 12 um away.
-set register_reset net28018
+# from the inverter after the OR2 that makes reg_rst_n from port_closed_q.
+# The AOI21 takes the branch of that tree whose driver sits nearest to it.
+proc loads_of {net_name} {
+  set loads {}
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getNet] getName]
+    }
+  }
+  error "eco: [$inst getName] drives no net"
+}
+
+proc load_net {net_name pattern} {
+  foreach inst [loads_of $net_name] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      return [output_net $inst]
+    }
+  }
+  error "eco: no $pattern on $net_name"
+}
+
+foreach inst [$block getInsts] {
+  if {[string match {u_axi_slave/port_closed_q*} [$inst getName]]} {
+    set port_closed [$inst getName]
+  }
+}
+set reg_rst [load_net [pin_net $port_closed QN] OR2*]
+set reset_tree [list [load_net $reg_rst INV*]]
+for {set index 0} {$index < [llength $reset_tree]} {incr index} {
+  foreach inst [loads_of [lindex $reset_tree $index]] {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend reset_tree [output_net $inst]
+    }
+  }
+}
+lassign [[$block findInst spare_control_gate4] getLocation] gate_x gate_y
+set nearest -1
+foreach net_name $reset_tree {
+  lassign [[$block findInst [driver $net_name]] getLocation] x y
+  set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+  if {$nearest < 0 || $distance < $nearest} {
+    set nearest $distance
+    set register_reset $net_name
+  }
+}
+puts [format "eco: register file reset from %s, %.1f um from the AOI21" $register_reset \
+  [expr {$nearest / double([$block getDbUnitsPerMicron])}]]
 
 rewire spare_control_gate6 A $execute_n
 rewire spare_control_gate6 Y b1_execute
