@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it and recomputing its budgets. Every fault found is listed with the
 case that fails, the change made to the plan, and the test or run that covers
 it. Testbench runs are named by their plusarg. A second review of the changed
-plan found S1 to S4.
+plan found S1 to S4. C1 and C2 were found in the implementation after the
+plan was fixed, and a review of the plan as changed for them found C3 to C6.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +189,56 @@ plan found S1 to S4.
        priority is over the pool's beat slots, oldest first, with the head
        moving as beats leave the pool, so the model predicts the outcome.
      - ``+test=repeats``, ``+test=hot_window``
+   * - C1
+     - serious
+     - On a core reset alone the readies fall from a register on
+       ``axi_clk``, up to two core cycles after the register file behind
+       the port has taken its reset, so a write could be taken at the second
+       ``axi_clk`` edge after the fall, a full core cycle after the register
+       file entered reset.
+     - The register file takes its reset from ``reg_rst_n``, which follows
+       the core reset only from the core edge after the ``axi_clk`` edge
+       that lowered every ready. The release is not delayed.
+     - ``make core_reset_rtl`` and ``make b1_core_reset_rtl``, which look at
+       the register file's reset at every transfer; ``+test=resets`` at the
+       ports
+   * - C2
+     - serious
+     - The top's shift constraints held ``scan_en`` at 1, which stops the
+       clock at every clock gate in the timer, so every gated register of
+       the top was untimed in shift mode, in sign-off and in the hand-off
+       SDC.
+     - ``scan_en`` is left free in shift, as at the slice.
+     - ``make clock_arrival_check`` at both levels in both modes
+   * - C3
+     - minor
+     - The interface said an access whose core-side part completed before
+       the reset is answered normally. A read whose ``reg_done`` rises at
+       the first core edge with the reset seen is answered ``SLVERR``.
+     - The rule is given at the port: an access whose ``axi_bvalid`` or
+       ``axi_rvalid`` rises at or before that edge is answered normally.
+     - ``+test=resets``, which sets the edge at which each answer is due
+       from a run without reset
+   * - C4
+     - minor
+     - Edges were counted from the fall at the pin, but the wire to the
+       synchronizer may take 450 ps, so the register file's reset and the B1
+       flag's clearing could come one edge later than stated.
+     - Edges are counted from the first edge at which the synchronizer
+       sees the reset.
+     - Wording only
+   * - C5
+     - minor
+     - When an AXI4-Lite reset or the hold after one has already closed the
+       port, the register file enters a core reset at the edge after the
+       reset is seen, earlier than stated.
+     - The interface states that case.
+     - Not seen at the ports, and the core reset run starts with the port open, so it is not covered
+   * - C6
+     - minor
+     - A write whose address and data were both taken just before
+       ``rst_axi_n`` fell still reaches the core side and takes effect with
+       no response, where the interface said the port forgets it.
+     - The interface says such a write may take effect, with no response,
+       and that the outcome is free.
+     - Not tested

@@ -196,30 +196,34 @@ Resets
        ``axi_rvalid`` fall at once, and the port forgets any access that it
        holds. Traffic, tables, the epoch and the counters are untouched. An
        epoch write or a clear already passed to the core side still takes
-       effect.
+       effect. So may a write whose address and data were both taken before
+       the fall, and it gets no response; the outcome is free. A write with
+       only one half taken has no effect.
 
 The minimum lengths hold while ``core_clk`` and ``clk_axi_phase`` run. They
 cover the reset synchronizers and the reset pipeline to the slices.
 
 A core reset alone. The AXI4-Lite port is not reset. Let ``E`` be the first
-``core_clk`` edge at which ``rst_core_n`` is low. The port lowers
-``axi_awready``, ``axi_wready`` and ``axi_arready`` from a register at the
-first ``axi_clk`` edge after ``E``, so that edge is the last at which a
-transfer can be taken. With the phase alternating, it is the first or the
-second ``axi_clk`` edge after the fall, and no transfer is taken from the third
-``axi_clk`` edge after the fall on. The readies stay low until the core side is
+``core_clk`` edge at which the core synchronizer sees ``rst_core_n`` low. The
+wire to it may take up to 450 ps, so ``E`` is the first or second edge after
+the fall at the pin. The port lowers ``axi_awready``, ``axi_wready`` and
+``axi_arready`` from a register at the first ``axi_clk`` edge after ``E``, so
+that edge is the last at which a transfer can be taken. With the phase
+alternating, it is the first or the second ``axi_clk`` edge after the fall,
+and no transfer is taken from the third ``axi_clk`` edge after the fall on. The readies stay low until the core side is
 out of reset again (within 16 ``core_clk`` cycles after ``rst_core_n`` rises).
 
 The register file (``STATUS``, ``EPOCH``, the counters and their snapshots)
 and the clear sequence enter the core reset at the ``core_clk`` edge after that
-last ``axi_clk`` edge, the third or fourth ``core_clk`` edge after the fall, so
-no transfer is taken while the logic behind the port is in reset. They leave
-it with the rest of the core.
+last ``axi_clk`` edge, the second or third ``core_clk`` edge after ``E``, so
+no transfer is taken while the logic behind the port is in reset. Where an
+AXI4-Lite reset, or the hold after one, has already closed the port, they
+enter it at the edge after ``E``. They leave it with the rest of the core.
 
 Every access that the port accepted gets exactly one response. An access
-whose core-side part completed by ``E`` is answered normally. Every other
-access that the port holds at ``E`` or takes after it, up to the last edge
-above, is answered with ``SLVERR`` (read data 0). A write of which only the
+whose ``axi_bvalid`` or ``axi_rvalid`` rises at or before ``E`` is answered
+normally. Every other access that the port holds at ``E`` or takes after
+it, up to the last edge above, is answered with ``SLVERR`` (read data 0). A write of which only the
 address or only the data had been taken by then is answered with ``SLVERR``
 once its other half has been taken, also when that is after the release.
 Accesses during the sweep after a core reset are served.
@@ -481,9 +485,9 @@ it is. Every write to ``STATUS`` answers ``OKAY``, as in A0, and changes no
 other bit. A ``STATUS`` read returns the flag as it was at one ``core_clk``
 edge between its read address transfer and its read data transfer.
 
-Only a core reset clears the flag. It is 0 from the fourth ``core_clk`` edge
-after ``rst_core_n`` falls, when the register file has entered the reset, and
-stays 0 after the release until the first hold, which can only come once
+Only a core reset clears the flag. It is 0 from the edge at which the
+register file enters the core reset (see "Resets"), at the latest the third
+``core_clk`` edge after ``E``, and stays 0 after the release until the first hold, which can only come once
 ``in_ready`` has risen after the sweep. A read answered during a core reset
 gives ``SLVERR``, or the value that its core-side part read before the reset,
 as described under "Resets". An AXI4-Lite reset alone and a clear
