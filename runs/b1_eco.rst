@@ -10,7 +10,8 @@ then fills, extracts, and writes the netlist, DEF and GDS.
 
 The top figures below are from ``make b1_top_synth b1_top_eco b1_top_record
 b1_top_equiv b1_xor THREADS=4`` in ``build/b1/fdu``, on the A0 top that was
-laid out again once the register file took its own reset (``reg_rst_n``).
+laid out again once the register file took its own reset (``reg_rst_n``),
+with the frozen outline (commit a322e0b).
 The slice figures are from the B1 slice in ``build/b1/fdu_slice``, made by
 the same targets for the slice. Its A0 layout did not change.
 
@@ -45,13 +46,13 @@ term joins bit 2 of the read data register's input through a spare OR2.
      - 0, 0, 0, 0
    * - Nets touched / other nets rerouted
      - 20 / 0
-     - 27 / 0
+     - 28 / 0
    * - Router violations after fill
      - 0
      - 0
    * - Equivalence with the resynthesized patched RTL
      - proved, 4 s
-     - proved, 19 s
+     - proved, 20 s
    * - XOR of every layer below M1 against A0
      - empty
      - empty
@@ -99,11 +100,18 @@ script for the A0 layout of commit a9f5b8c and is kept outside the build.
 register (the QN of ``select_q[2]``, ``execute_q``, ``write_low_byte_q`` and
 ``credit_hold_event``, the D of ``read_data_q[2]``, the clock of
 ``write_data_q[1]``) or through its driver (the load enable on B2 of the
-AO32 in front of ``write_data_q[1]``). Only the reset has no stable name. The
-flag's reset term is now the register file's reset, high in reset, and the
-script takes ``net28018``, the branch of its buffer tree that passes 12 um
-from the control group. The equivalence proof confirms that this net
-carries that reset.
+AO32 in front of ``write_data_q[1]``). The flag's reset term is now the
+register file's reset, high in reset. A first version named the branch of
+its buffer tree nearest the control group by number (``net28018``); once the
+top was laid out again with the frozen outline, that number meant another
+net, and the proof found no relation within its budget::
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 500 s
+
+The script now walks from the QN of ``port_closed_q`` through the OR2 that
+makes ``reg_rst_n`` and the inverter after it, collects the buffer tree
+below, and takes the branch whose driver sits nearest the AOI21 (on commit
+a322e0b ``net13290``, 9.6 um away). The proof then passes in 20 s.
 
 The distances were measured again, and three choices changed:
 
@@ -153,9 +161,9 @@ Timing before and after
 -----------------------
 
 Slack in ps from the flow's extraction, on the whole level and on the worst
-path through any touched net, in functional mode. In shift mode the touched
-paths have the same hold figures, and the top's whole-level hold is 7.1 ps
-in both revisions.
+path through any touched net, in functional mode, on the layout of commit
+a322e0b. In shift mode the touched paths have the same hold figures, and the
+top's whole-level hold is 7.7 ps in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -177,25 +185,23 @@ in both revisions.
      - 18.2
      - 42.9
    * - Top, whole level
-     - 84.4
-     - 84.4
-     - 7.4
-     - 7.4
+     - 10.3
+     - 10.3
+     - 4.7
+     - 4.7
    * - Top, touched
-     - 134.2
-     - 133.7
-     - 12.1
-     - 9.8
+     - 121.0
+     - 121.8
+     - 13.8
+     - 11.2
 
 The slice's decide loop keeps 109 ps, so the 80 ps that A0 held back for this
 change was enough. At the top the worst touched setup path is on the flag's
-core leaf in both revisions. The worst touched hold path is an A0 scan hop
-between two AXI4-Lite read data registers (``r_data_q[18]`` to
-``r_data_q[17]``), whose capture leaf now also clocks ``write_data_q[2]``. The
-extra clock pin makes that leaf a little later, and the hop falls from 12.1
-to 9.8 ps. The new logic itself keeps at least 309.2 ps of setup at SS and
-42.9 ps of hold at FF, both into the flag, and ``axi_wdata[2]`` keeps 61.3 ps
-of hold at FF into write data.
+core leaf in both revisions. The worst touched hold path is on the AXI4-Lite
+leaf that now also clocks ``write_data_q[2]``; the extra clock pin makes that
+leaf a little later, and its worst hold falls from 13.8 to 11.2 ps. The top's
+whole level is the same in both revisions: its worst setup path at SS runs
+from ``in_valid`` to an ingress clock gate's enable (runs/core_reset).
 
 Slew at the top
 ---------------

@@ -97,27 +97,53 @@ covers both modes.
 Layout and timing
 -----------------
 
-The flow's own figures of the top, on its extraction:
+The first layout from the mended RTL (commit 6d923ac) had 13,821 um2 of top
+cells, which need 108.1 um of spine at the 40% start from which the spine
+was sized. The floorplan rounded that up by two rows, to a die of 331.884 x
+410.940 um, above the frozen outline's 136,206 um2, and the feed points of
+the grid moved with the M9 straps. A whole sign-off run of that layout
+failed the rebuilt check on them and was stopped::
+
+   fail signoff/fdu_power.toml: differs from build/fdu/reports/power_sources.toml
+
+The spine now keeps its frozen 108 um as long as the cells fit it at 41%
+(commit a322e0b), and the die is 331.884 x 410.400 um again. The flow's own
+figures of the top, on its extraction:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
-     - Layout of commit a9f5b8c
-     - Layout of commit 6d923ac
+     - Commit a9f5b8c
+     - Commit 6d923ac
+     - Commit a322e0b
+   * - Die
+     - 331.884 x 410.400
+     - 331.884 x 410.940
+     - 331.884 x 410.400
    * - Setup WNS at SS
      - +107.5 ps
      - +90.4 ps
+     - +30.0 ps
    * - Hold WNS at FF
      - +9.0 ps
      - +9.0 ps
+     - +7.7 ps
+   * - Global-route overflow over the held-back share
+     - 223 tracks
+     - 120 tracks
+     - 150 tracks
    * - Router violations
      - 0
      - 0
+     - 0
 
-The worst hold paths at FF are ingress input ports into gated ingress
-registers (``in_id[114]`` to ``u_ingress/main_id[105]``). The partial
-sign-off run on the new layout gave setup +99.8 ps at SS and hold +4.9 ps at
-FF in the functional mode and +4.3 ps in shift, on the same path; the flat
-timing across both levels gives +52.7 and +5.7 ps.
+On the layout of commit a322e0b the worst setup path at SS runs from
+``in_valid`` to the enable of an ingress clock gate, through a 98 ps hold
+buffer that the hold repair put on the port for the gated ingress registers,
+whose inputs are the worst hold paths at FF (``in_id[114]`` into
+``u_ingress/main_id[105]`` on the layout of commit 6d923ac). The partial
+sign-off run on the layout of commit 6d923ac gave setup +99.8 ps at SS and
+hold +4.9 ps at FF in the functional mode and +4.3 ps in shift; the flat
+timing across both levels gave +52.7 and +5.7 ps.

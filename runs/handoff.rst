@@ -76,13 +76,13 @@ handoff THREADS=4`` took 94 s, and its four manifests are equal, line for
 line, to those of the project's own build: every view, GDS included, has
 the same SHA-256.
 
-After the core-reset change the A0 top was laid out again (commit
-6d923ac), and the B1 top change was made anew on it (commit 93bf6c7). On
-that build ``make handoff THREADS=4`` rewrote all four folders in 70 s, 2.4
-GB in all. The A0 top's GDS is now 295,532,634 bytes, its netlist 51,749,796
-and its LEF 461,795; the slice's views are unchanged. The shift SDC of both
-top revisions holds no case analysis any more, and ``scan_en`` carries only
-its input delay (4 ns and 0 against ``core_clk``). The Liberty, LEF and SDC
+After the core-reset change the A0 top was laid out again with its frozen
+outline (commit a322e0b), and the B1 top change was made anew on it. On that
+build ``make handoff THREADS=4`` rewrote all four folders in 65 s, 2.4 GB in
+all. The A0 top's GDS is now 295,400,984 bytes, its netlist 51,416,459 and
+its LEF 458,787; the slice's views are unchanged. The shift SDC of both top
+revisions holds no case analysis any more, and ``scan_en`` carries only its
+input delay (4 ns and 0 against ``core_clk``). The Liberty, LEF and SDC
 checks listed above were not repeated on these views.
 
 Not checked
