@@ -30,21 +30,25 @@ set credit_hold_n [pin_net $credit_hold QN]
 # Scan order
 # At FF the AXI4-Lite leaf launches about 58 ps ahead of the core leaf of the
 # flop after write data in the A0 chain, which left -12.3 ps of hold on that
-# hop. So write data moves on along the same chain to sit between the AXI4-Lite
-# read data registers r_data_q[28] and r_data_q[29], 7 um away, and the flag
-# takes over the hop to the core flop. Every chain keeps its length and
-# polarity.
+# hop. So write data moves into the same chain's run of AXI4-Lite read data
+# registers, right after r_data_q[28], and the flag takes over the hop to the
+# core flop. Every chain keeps its length and polarity.
 foreach iterm [[$block findNet $write_data_n] getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} {
     set core_next [[$iterm getInst] getName]
   }
 }
 set read_data28 {u_axi_slave/r_data_q\[28\]$_DFFE_PP_}
-set read_data29 {u_axi_slave/r_data_q\[29\]$_DFFE_PP_}
+set chain_in [pin_net $read_data28 QN]
+foreach iterm [[$block findNet $chain_in] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    set chain_next [[$iterm getInst] getName]
+  }
+}
 
 rewire $core_next SI $credit_hold_n
-rewire $write_data SI [pin_net $read_data28 QN]
-rewire $read_data29 SI $write_data_n
+rewire $write_data SI $chain_in
+rewire $chain_next SI $write_data_n
 
 # Write data bit 2
 # The same hold mux as bits 1:0, on their load enable (B2 of the AO32 in
