@@ -381,6 +381,36 @@ not exist.
      - 
      - 
      - 93bf6c7
+   * - top_layout, core reset, die 0.54 um taller
+     - top
+     - final, extracted; whole sign-off stopped on the rebuilt check
+     - +90.4
+     - 0
+     - +9.0
+     - 120
+     - 0
+     - 16,523
+     - 40c28ea
+   * - top_layout, frozen outline
+     - top
+     - final, extracted
+     - +30.0
+     - 0
+     - +7.7
+     - 150
+     - 0
+     - 16,656
+     - a322e0b
+   * - b1_eco, top, frozen outline
+     - top
+     - ECO, final, extracted
+     - +10.3
+     - 0
+     - +4.7
+     - 
+     - 0
+     - 16,656
+     - 6384852
 
 Records
 -------

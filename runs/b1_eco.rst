@@ -11,7 +11,7 @@ then fills, extracts, and writes the netlist, DEF and GDS.
 The top figures below are from ``make b1_top_synth b1_top_eco b1_top_record
 b1_top_equiv b1_xor THREADS=4`` in ``build/b1/fdu``, on the A0 top that was
 laid out again once the register file took its own reset (``reg_rst_n``),
-with the frozen outline (commit a322e0b).
+with the frozen outline (commit a322e0b), and the script of commit 6384852.
 The slice figures are from the B1 slice in ``build/b1/fdu_slice``, made by
 the same targets for the slice. Its A0 layout did not change.
 
@@ -46,13 +46,13 @@ term joins bit 2 of the read data register's input through a spare OR2.
      - 0, 0, 0, 0
    * - Nets touched / other nets rerouted
      - 20 / 0
-     - 28 / 0
+     - 27 / 0
    * - Router violations after fill
      - 0
      - 0
    * - Equivalence with the resynthesized patched RTL
      - proved, 4 s
-     - proved, 20 s
+     - proved, 18 s
    * - XOR of every layer below M1 against A0
      - empty
      - empty
@@ -150,12 +150,22 @@ stitched it, and the touched paths failed::
    FAIL negative slack on a touched path
 
 The script now moves the write data flop on along the same chain (the one to
-``scan_out[1]``), 81 places further, to sit between the AXI4-Lite read data
-registers ``r_data_q[28]`` and ``r_data_q[29]``, which lie 7 um away on the
-AXI clock leaves. The flag's flop takes over the hop to
-``u_allocator/pending[1][10]``, which is on the flag's core leaf. Every chain
-keeps its length and polarity, and ``make top_scan_shift`` with the B1
-slice and top netlists passes on all 16 chains with no wrong bit.
+``scan_out[1]``) into its run of AXI4-Lite read data registers on the AXI
+clock leaves, right after ``r_data_q[28]``. The flag's flop takes over the hop
+to ``u_allocator/pending[1][10]``, which is on the flag's core leaf. Every
+chain keeps its length and polarity.
+
+A version that named the pair ``r_data_q[28]`` and ``r_data_q[29]`` passed on
+the layout of commit 6d923ac, but on that of commit a322e0b the chain runs
+from ``r_data_q[28]`` to ``r_data_q[25]``, and the B1 top's scan shift step
+of a clean checkout failed, while the proof, which holds ``scan_en`` at 0,
+passed::
+
+   FAIL chain 1: forks into spare_control_flop0, \u_axi_slave/r_data_q[25]$_DFFE_PP_ after 2773 flops (net \u_axi_slave/_035_)
+
+The script now takes the flop whose SI sits on the QN of ``r_data_q[28]`` as
+the next one (commit 6384852), and ``make signoff_b1_top_scan_shift`` passes
+on all 16 chains with all 18,670 scan flops and no wrong bit.
 
 Timing before and after
 -----------------------
