@@ -359,3 +359,45 @@ limits it is the length of one top run, about three hours on about two
 busy cores, and the size of its main process. By the peaks above, the two
 top runs would need about 90 GB of memory to overlap without swap.
 ``TOP_SIDE_BY_SIDE`` stays 0 by default.
+
+After the core-reset change
+---------------------------
+
+``make signoff THREADS=4 SIGNOFF_OPTIONS=--record`` with ``SIGNOFF_STEPS``
+left without the B1 top run and its IR split ran from a clean checkout of
+commit 40c28ea with an empty build folder, from 18:13 UTC. The B1 top run
+needs about three hours with the machine to itself, and the A0 top run held
+it. Each step passed, times in minutes from the start:
+
+.. code-block:: text
+
+   step                   result  start  length
+   slice_flow             PASS      0.0     0.8
+   slice_signoff          PASS      0.8    50.4
+   top_flow               PASS      0.8     4.5
+   b1_slice_signoff       PASS      1.1    54.6
+   core_reset_rtl         PASS      1.1     0.0
+   flat_timing            PASS      5.5    11.4
+   clock_arrival_check    PASS     17.0     2.3
+   top_scan_shift         PASS     19.3     1.0
+   b1_record              PASS     20.6     1.1
+   b1_equiv               PASS     21.6     0.5
+   b1_xor                 PASS     22.1     3.8
+   b1_flat_timing         PASS     26.1    10.9
+   b1_clock_arrival_check PASS     37.1     2.2
+
+The slice runs took 50 and 55 minutes, against 17 alone, because every
+other step and a partial B1 top run in the project's build shared the
+machine with them. The eleven steps not listed passed in under a minute
+each. The A0 top run started at minute 50.8 and was stopped after 28
+minutes, once its rebuilt check had failed on the feed points of a die
+0.54 um taller than the frozen one (runs/core_reset).
+
+In a clean checkout of commit a322e0b, which builds the same slice layout
+(the GDS files are equal byte for byte), the slice runs' folders were
+taken over, and the A0 top run (``make signoff_top_signoff
+SIGNOFF_OPTIONS=--record``) started at 19:57 UTC with every own step
+beside it as its ``make signoff_STEP`` target. It had not ended when this was written. Every own step
+of A0 and of the B1 slice passed. The B1 top's scan shift step failed on a
+chain that its change had forked (runs/b1_eco); after the mend of commit
+6384852 the B1 top's steps passed in the project's build.

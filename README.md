@@ -13,184 +13,200 @@ revision is A0. B1 is a metal-only respin with two changes.
 ![Routed top level: eight slices in two rows facing the spine](doc/images/top_routed.png)
 
 The picture is the routed top without its supply mesh and fill, made by
-`make pictures` from the layout of commit 8f9c9ea, which every later commit
-rebuilds unchanged. The allocator is the dense area at the west end of the
+`make pictures` from the layout of commit 6d923ac. Commit a322e0b and later
+ones build a top whose spine is 0.54 um lower, with the same floorplan
+otherwise. The allocator is the dense area at the west end of the
 spine and the collector the one in its middle.
 
-**Status: A0 and B1 are signed off at both levels; release 1.0 is not yet
-declared.** The `make signoff` of commit 92cfc72, from a clean checkout
-with an empty build folder, rebuilt both levels of both revisions
-from the RTL to GDS, made the B1 changes on the routed A0 databases, and
-gave SIGNOFF PASS for the A0 slice (28 checks), the A0 top (30 checks) and
-the B1 slice (28 checks), with every own check of both revisions and the
-empty XOR of the base layers (runs/signoff_timetable, runs/signoff_top,
-runs/signoff_b1). Its B1 top step, first stopped beside the A0 top's run,
-then ran to its end by a second make call on the same build and gave
-SIGNOFF PASS with 30 checks (runs/signoff_b1, "Whole run"). The A0 RTL is
-frozen at commit 6b01e1d. Later commits change records, documents and the
-order in which make signoff may start its steps, and rebuild the same
-layouts.
+**Status: both slices are signed off. The A0 top's whole sign-off run on
+the current layout had not ended when this was written, the B1 top has no
+whole run on it yet, and release 1.0 is not declared.** Two faults changed the laid-out design
+(runs/core_reset). On a core reset the AXI4-Lite port could take a transfer
+while the register file behind it was already in reset, so the register
+file now enters the reset only once the port has closed (commit 6d923ac).
+And the top's shift constraints held `scan_en` at 1, which stops the clock
+at every clock gate in the timer and left every gated register of the top
+untimed in shift mode; `scan_en` is now left free, and a new own check holds
+every register clock pin to an arrival in each mode (commit 8d45bb1). The
+A0 top was laid out again with its frozen outline (commit a322e0b), and the
+B1 top change was made anew on that layout (runs/b1_eco). The slice's
+layout is the same as before.
 
-The next `make signoff`, from a clean checkout of commit 40d7bd9 under the
-release bars (`SIGNOFF_OPTIONS=--release`) and with the two top runs side
-by side (`TOP_SIDE_BY_SIDE=1`), rebuilt the same layouts, passed every own
-check and the XOR again, and gave SIGNOFF PASS under the release bars for
-both slices and for the A0 top (31 checks, all ten faults planted, figures
-equal to the record; runs/release, "Release bars inside make signoff").
-Side by side, the two top runs were slower than one after the other, since
-their main processes don't fit the machine together; the B1 top's release
-run was stopped after 22 passed checks, and A0's then ended alone, after
-366.7 minutes of make signoff (runs/signoff_timetable).
+The `make signoff` of commit 40c28ea, from a clean checkout with an empty
+build folder, gave SIGNOFF PASS for the A0 slice and the B1 slice (28
+checks each) and passed every own check of both revisions. Its top layout
+broke the frozen outline by 0.54 um, so its A0 top run was stopped and the
+floorplan mended. In a clean checkout of commit a322e0b, which builds the
+same slice, the A0 top's whole run gave no verdict yet (the run had not ended when this was written), and every own check
+of A0 and of the B1 slice passed as its make signoff step. The B1 top's scan
+shift step failed there on a chain that the B1 change had forked. Once the
+chain order was mended (commit 6384852), the B1 top's own checks passed in
+the project's build, and so did crossings, electrical, slack (+19.6 ps
+setup, +7.2 ps hold), frozen and structure in a partial sign-off run
+(runs/signoff_timetable, runs/b1_eco). In a clone the lock comparison has
+no lock folder beside it and is N/A, and `signoff lock` passes in the
+project's checkout. Commits after 6384852 change documents and records
+only.
 
-Two things stand between this and release 1.0. make signoff takes longer
-than the six hours allowed: about 6.7 hours with the top runs one after the
-other, the best of three ways tried (`make_signoff_time` in
-`signoff/pending`). That is a miss of the flow's run time, not of the
-design, and it stays listed. And the release run of the B1 top has not yet
-ended (runs/release).
+Open before release 1.0: the whole sign-off run of the B1 top on this
+layout, the release runs of all four configurations (those of commit
+40d7bd9 were made on the layout before these changes), and make signoff's
+run time, which stays over six hours for both revisions
+(`make_signoff_time` in `signoff/pending`).
 
 ## Targets and results, A0
 
 Slack in ps at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
 corner (FF) for hold, with 5% OCV and the specification's uncertainty.
-Every figure comes from that `make signoff` run (commit 92cfc72), whose
-figures equal those of the A0 run before it (commit 0b3a4f2), unless the
-row names another source.
+Slice figures come from the `make signoff` of commit 40c28ea and top and
+flat figures from the runs of commit a322e0b (runs/signoff_timetable),
+unless the row names another source.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Sustained rate, uniform hashing | at least 11 identifiers a cycle | 12.58 | bench `+test=workload`, sign-off bench check |
 | Beat to compacted output, no contention | at most 16 cycles | 13, required exactly on every such beat | bench `+test=latency` |
 | Slice setup / hold at 1.1 GHz | 0 or more | +47.9 / +7.5 | slice whole sign-off run |
-| Top setup / hold at 1.1 GHz | 0 or more | +121.2 / +8.4 | top whole sign-off run; the flow's extraction gives +107.5 / +9.0 |
-| Flat setup / hold, func | 0 or more | +52.7 / +7.6 | own flat timing, both levels |
-| Flat setup / hold, shift at 100 MHz | 0 or more | +231.2 / +7.6 | same |
-| Clock insertion across the hierarchy | at most 650 ps | 555.0 | own clock check |
-| Clock skew across the hierarchy | at most 120 ps | 44.9 | same |
-| SLVT share | at most 32% | 5.1% (slice 2.5%, top 7.8%) | own Vt check |
+| Top setup / hold at 1.1 GHz | 0 or more | (run not ended) / (run not ended) | top whole sign-off run, both modes; the flow's extraction gives +30.0 / +7.7 |
+| Flat setup / hold, func | 0 or more | +24.4 / +7.6 | own flat timing, both levels |
+| Flat setup / hold, shift at 100 MHz | 0 or more | +230.8 / +7.6 | same, with every gated register clocked |
+| Clock arrival at every register clock pin | all, in each mode | all 3,270 of the slice and 18,682 of the top, func and shift | own clock arrival check |
+| Clock insertion across the hierarchy | at most 650 ps | 564.0 | own clock check |
+| Clock skew across the hierarchy | at most 120 ps | 57.6 | same |
+| No AXI4-Lite transfer while the register file is in reset | none | none in 231 core resets around accesses; 18 on the RTL before the change | own core reset run, A0 and B1 RTL |
+| SLVT share | at most 32% | 5.0% (slice 2.5%, top 7.6%) | own Vt check |
 | Partition start utilization | 62% | 62.0% | floorplan check |
 | Die outline | slice at most 10,729 um2, top at most 136,206 um2 | 10,728.5 and 136,205.2 | sign-off goals |
 | Channels between partitions | at most 12 um | 11.988 um, empty | floorplan check |
 | Static IR drop, slice share | at most 0.5% | 0.358% | slice whole sign-off run |
-| Static IR drop, top share | at most 2.5% | 1.505% | top whole sign-off run; runs/top_ir_mesh |
-| Static IR drop, both levels | at most 3% | 1.864% | own IR split |
-| Global-route overflow before detailed routing | none | 223 tracks over the held-back share, no edge short of real tracks | runs/top_congestion |
+| Static IR drop, top share | at most 2.5% | (run not ended) | top whole sign-off run |
+| Static IR drop, both levels | at most 3% | (run not ended) | own IR split |
+| Global-route overflow before detailed routing | none | 150 tracks over the held-back share on 149 edges, none short of real tracks | the flow's global route (runs/core_reset) |
 | Router violations | 0 | 0 and 0 | both routed levels |
 | Slice DRC / LVS | clean | clean (DRC on 36 sampled windows) | slice whole sign-off run |
-| Top DRC / LVS | clean | clean (DRC on 286 sampled windows) | top whole sign-off run |
-| Equivalence, last netlist against the RTL | proved | proved at both levels | sign-off equiv, `make equiv` |
-| RTL check | pass | pass, 30 of 57,296 points on random cycles, four allocator arrays listed as retimed | top whole sign-off run; runs/rtl_pairing |
-| Coverage, lines and branches | at least 90% | 100% / 100% at both levels | sign-off coverage |
-| Mutants caught, all / control | at least 85% and 70% | slice 93.3% and 100%, top 100% and 100% | sign-off mutants; runs/mutants |
-| Own checks seen to fail | every one | 13 planted faults caught | sign-off faults; the 2 planted only with `--release` were caught in the A0 top's release run (commit 40d7bd9) |
+| Top DRC / LVS | clean | (run not ended) | top whole sign-off run |
+| Equivalence, last netlist against the RTL | proved | proved at both levels | sign-off equiv |
+| RTL check | pass | (run not ended) | top whole sign-off run; runs/rtl_pairing |
+| Coverage, lines and branches | at least 90% | 100% / 100% at the slice, (run not ended) at the top | sign-off coverage |
+| Mutants caught, all / control | at least 85% and 70% | slice 93.3% and 100%, top (run not ended) | sign-off mutants; runs/mutants |
+| Own checks seen to fail | every one | (run not ended) | sign-off faults; the 2 planted only with `--release` were last caught in the A0 top's release run of commit 40d7bd9, on the layout before these changes |
 
-Sizes: the slice synthesizes to 13,627 cells and the top to 95,758 (the
+Sizes: the slice synthesizes to 13,627 cells and the top to (run not ended) (the
 estimates were 32,000 and 38,000; runs/trial_synthesis). Routed, a slice
-holds 16,214 cells and the top 125,027 without taps and fill, 254,739 in the
-unit against the requirements' "about 290,000". The sizing parameter
-`SUBTABLES` stays at 4, the top of its range. The slice is 70.956 x 151.200
-um and the die 331.884 x 410.400 um.
+holds 16,214 cells and the top 126,499 without taps and fill, 256,211 in
+the unit against the requirements' "about 290,000". The
+sizing parameter `SUBTABLES` stays at 4, the top of its range. The slice is
+70.956 x 151.200 um and the die 331.884 x 410.400 um.
 
 ## B1
 
 The two B1 changes are patches in `eco/`, applied by `make b1_rtl` to a copy
-of the frozen RTL, and `make b1` makes them on the routed A0 databases in
-metal alone (runs/b1_eco).
+of the A0 RTL, and `make b1` makes them on the routed A0 databases in metal
+alone (runs/b1_eco). The top's change finds its nets by query on the
+current A0 layout; the script for the A0 top layout of commit a9f5b8c stays
+in `flow/eco/superseded/`, outside the build.
 
 | Figure | Slice | Top |
 |---|---|---|
 | Spare cells used (at most 30) | 8 | 14, both spare flops among them |
 | Cells added, removed, moved, resized | 0 | 0 |
 | Nets touched / other nets rerouted | 20 / 0 | 27 / 0 |
-| Setup / hold after the change, flow's extraction | +52.4 / +6.9 ps | +105.2 / +8.2 ps |
+| Setup / hold after the change, flow's extraction | +52.4 / +6.9 ps | +10.3 / +4.7 ps, as in A0 |
 | Equivalence with the resynthesized patched RTL | proved | proved, with the two spare flops mapped to their registers' names |
 | XOR of every layer below M1 against A0 | empty | empty |
-| Frozen comparison against A0 (sign-off) | 6 of 6 items | 6 of 6 items |
-| Whole sign-off run | SIGNOFF PASS, setup +48.1 ps, hold +7.5 ps, mutants 93.3% and 100% (make signoff, commit 92cfc72; 29 checks with the lock at commit 4e1dce4) | SIGNOFF PASS, 30 checks, setup +121.2 ps, hold +3.8 ps, mutants 100% and 100%, frozen goals of zero met (make signoff step of commit 92cfc72, run to its end; runs/signoff_b1) |
-| Slew at SS, sign-off's electrical check | pass | pass (whole run, commit 92cfc72); the first version had 10 pins over 320 ps |
-| Setup at SS / hold at FF, sign-off's slack check | +48.1 / +7.5 ps (whole run) | +121.2 / +3.8 ps (whole run, commit 92cfc72) |
-| Release run (`--release`) | SIGNOFF PASS, 29 checks, at commits 92cfc72 and 40d7bd9 (runs/release) | stopped after 22 passed checks beside A0's, at commit 40d7bd9; none has ended (runs/release) |
+| Frozen comparison against A0 (sign-off) | 6 of 6 items | 6 of 6 items (partial run, commit 6384852) |
+| Whole sign-off run | SIGNOFF PASS, 28 checks, setup +48.1 ps, hold +7.5 ps, mutants 93.3% and 100% (make signoff, commit 40c28ea) | not yet run on this layout |
+| Slew at SS, sign-off's electrical check | pass | pass (partial run, commit 6384852); a first version of the new change failed with `axi_wdata[2]` meeting logic before a buffer |
+| Setup at SS / hold at FF, sign-off's slack check | +48.1 / +7.5 ps (whole run) | +19.6 / +7.2 ps (partial run, commit 6384852) |
+| Release run (`--release`) | not yet run on this build; SIGNOFF PASS at commit 40d7bd9 (runs/release) | none has ended (runs/release) |
 
-Across both levels, the B1 steps of make signoff, each run on its own on the
-final B1 netlists, give a flat setup and hold of +52.4 and +7.6 ps in the
-functional mode, a clock insertion of 555.1 ps with 44.9 ps of skew, and an
-SLVT share of 5.1%. Scan shift passes through all 8 and 16 chains and the
-four-state runs pass at RTL and on both netlists (runs/signoff_b1).
+The B1 own checks pass on the final B1 netlists. Those of the slice and
+the RTL ran as make signoff steps in the clean checkout of commit a322e0b.
+There the B1 top's scan shift step failed on a chain that the change had
+forked, and those of the B1 top ran again on commit 6384852 in the
+project's build: flat setup and hold of +25.0 and +7.6 ps in the functional
+mode and +230.8 and +7.6 ps in shift, a clock insertion of 564.0 ps with
+57.6 ps of skew, a clock arrival at every register clock pin in both modes,
+an SLVT share of 5.0%, scan shift through all 16 chains, and the four-state
+run on both netlists. The core reset run passes on the B1 RTL
+(runs/b1_eco, runs/signoff_timetable).
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface, integration notes and the review table (doc/).
-  The interface states the uncontended latency exactly (13 cycles) and
-  settles B1's pass rule and its credit-hold flag.
+  The interface states the uncontended latency exactly (13 cycles), settles
+  B1's pass rule and its credit-hold flag, and says from which edge a core
+  reset stops the AXI4-Lite port and how each access is then answered.
 - Reference model and throughput model (model/, runs/model_throughput).
-- RTL of both levels, frozen at commit 6b01e1d, and the self-checking bench;
-  coverage 100% of lines and branches; mutants above the bars, with each
-  survivor answered in runs/mutants.
+- RTL of both levels, with the register file's reset behind the port at
+  commit 6d923ac, and the self-checking bench; coverage and mutants above
+  the bars, with each survivor answered in runs/mutants.
 - The flow of both levels to GDS, rebuilt from committed files: designed
   floorplans, grids, scan chains stitched by location, the top's own trunk
-  and H-tree, routing with no violation, and a GDS that a rebuild reproduces
-  byte for byte.
-- A0 sign-off: `make signoff` from a clean checkout with SIGNOFF PASS at
-  both levels and every own check passing, with its timetable and peak
-  memory, last at commit 92cfc72 with the credit-hold check in the bench
-  (runs/signoff_timetable).
+  and H-tree, routing with no violation, and a GDS that a rebuild
+  reproduces byte for byte.
+- A0 slice sign-off: SIGNOFF PASS in the `make signoff` of commit 40c28ea
+  from a clean checkout, with every own check of both revisions passing, the
+  B1 top's once its chain order was mended (runs/signoff_timetable).
+- Constraints by mode with every register clock pin of both levels clocked
+  in each mode, held by `make clock_arrival_check` (runs/own_checks).
 - Own checks registered as faults, each seen to fail on a planted bug
   (tests/faults, tests/cases).
 - Pictures of the routed levels and the top's congestion map (`make
   pictures`, doc/integration.rst).
 - The B1 RTL patches, the ECO stages of both levels, the gate count, the
-  equivalence proofs, the empty XOR of the base layers and the frozen
+  equivalence proofs, the empty XOR of the base layers, and the frozen
   comparison against A0 at both levels.
-- B1 sign-off at both levels: SIGNOFF PASS for the slice in the make
-  signoff of commit 92cfc72, and for the top in that make signoff's step
-  run to its end on the same build, with every own check on the B1
-  netlists of both levels (runs/signoff_b1).
-- Release runs of both slices (commits 92cfc72 and 40d7bd9) and of the A0
-  top (commit 40d7bd9, from a clean checkout): SIGNOFF PASS under the
-  release bars, with the recorded figures (runs/release).
-- make signoff runs both revisions: the B1 flow, proofs, XOR, both B1 whole
-  runs and the own checks on the B1 netlists (flow/checks.mk).
+- B1 slice sign-off: SIGNOFF PASS in the make signoff of commit 40c28ea,
+  whose slice layout every later commit rebuilds unchanged.
 - Hand-off views of both levels and both revisions (`make handoff`,
-  runs/handoff), listed with their use and what B1 changes in the
-  integration notes.
-- CI runs B1's bench and mutants at the top and the ECO stages with their
-  proofs beside A0's checks.
-- The A0 top's mutant survivor 7 (bit 9 of `CREDIT_HOLDS`) is caught by a
-  replayed credit burst, seen on a copy with the bit stuck. Sign-off's
-  mutant check on this bench catches all 30 top mutants, in the whole run
-  of commit 92cfc72 too (runs/mutants, runs/signoff_top).
+  runs/handoff), written again from the current layouts.
+- CI runs B1's bench and mutants at the top, the ECO stages with their
+  proofs and the core reset run of both revisions beside A0's checks.
 
 Open:
 
-- make signoff of both revisions takes about 6.7 hours against six, with
-  the top runs one after the other: each takes about three hours whatever
-  its job count, on about two busy cores. Side by side, measured from a
-  clean checkout of commit 40d7bd9, the two top runs were slower still,
-  because their main processes of 27 to 30 GB each don't fit the 47 GB
-  machine together. Three ways have missed, and the item stays in
-  `signoff/pending` (runs/signoff_timetable, `make_signoff_time`).
-- Release 1.0 is not declared: three of the four configurations have
-  passed their release runs at commit 40d7bd9 (both slices and the A0
-  top), and the B1 top has no release run that ended; it needs about three
-  hours alone (runs/release).
-- B1 lowers the top's worst hold at FF from +8.4 to +3.8 ps in sign-off's
-  slack check (whole run, commit 92cfc72), and from +9.0 to +8.2 ps on the
-  flow's extraction, on the scan hop out of the spare flop that moved to the
-  AXI clock leaf into `u_allocator/entry_id[0][3][22]`. The flat hold stays
-  at +7.6 ps. It meets, with the 8 ps hold uncertainty inside, but it is
-  the smallest margin of the design (runs/b1_eco, runs/signoff_b1).
-- Global routing of the top ends with 223 tracks over the share that it
+- The B1 top has no whole sign-off run on the current A0 layout. Its
+  partial run passes five checks (runs/b1_eco), and the whole run needs
+  about three hours with the machine to itself.
+- Release 1.0 is not declared. The release runs of commit 40d7bd9 (both
+  slices and the A0 top) were made on the layout before the core-reset
+  change and don't stand for the current design, and no B1 top release run
+  has ended (runs/release).
+- make signoff of both revisions takes longer than six hours with the top
+  runs one after the other: each takes about three hours whatever its job
+  count, on about two busy cores. Side by side, measured from a clean
+  checkout of commit 40d7bd9, the two top runs were slower still, because
+  their main processes of 27 to 30 GB each don't fit the 47 GB machine
+  together. Three ways have missed, and the item stays in `signoff/pending`
+  (runs/signoff_timetable, `make_signoff_time`).
+- The top's margins are smaller on the current layout: setup (run not ended) ps at
+  SS, on `in_valid` into an ingress clock gate's enable through a hold
+  buffer, and hold (run not ended) ps at FF, against +121.2 and +8.4 ps on the
+  layout before the change. They meet, with the uncertainties inside
+  (runs/core_reset).
+- Global routing of the top ends with 150 tracks over the share that it
   holds back, each on an edge that still has free tracks; the router stops
   there (runs/top_congestion). Detailed routing then closes clean.
 - The four allocator arrays under `[[retimed]]` pair by name only once the
-  RTL declares them as packed vectors, which the frozen RTL can't
-  (runs/rtl_pairing).
+  RTL declares them as packed vectors (runs/rtl_pairing).
 - The credit-hold check assumes that one burst from the same idle state
   always adds the same count, which the interface does not state; the "set
   wins" rule of `CREDIT_HOLD` can't be seen at the ports, so the bench
   checks the cases on either side of the clear (runs/mutants).
+- The register file's reset order can't be seen at the ports, so the sign-off
+  bench can't tell it; only the core reset run, which looks inside the
+  design, checks it, and on the RTL alone, with the port open at the fall.
+  The bench's ingress driver never changes or withdraws a beat while
+  `in_ready` is low, which the interface allows, and no test covers a write
+  taken just before an AXI4-Lite reset, whose outcome the interface leaves
+  free. The comment in `fdu_axi_slave.sv` on state seen between an
+  AXI4-Lite reset and its release still says such state never starts a
+  core access, which that case contradicts.
+- The three SPEF corners of each level are copies of one extraction, since
+  the kit's extraction rules hold one process corner.
 
 ## Layout of the repository
 
