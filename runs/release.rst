@@ -16,6 +16,11 @@ N/A; ``signoff lock`` in the project's own checkout passed on the same two
 locked limit files, which no later commit changes. The lines are copied as
 the runs printed them; passed checks are summed up.
 
+Every release run below was made on the layouts before the core-reset
+change of commit 6d923ac (runs/core_reset). The A0 top and the B1 top have
+been laid out again since, so these runs don't stand for the current
+design, and all four configurations need release runs again.
+
 Slices
 ------
 
