@@ -411,6 +411,26 @@ not exist.
      - 0
      - 16,656
      - 6384852
+   * - signoff_top, frozen outline
+     - top
+     - whole sign-off, stopped after 18 passed checks at minute 149
+     - +19.6
+     - 0
+     - +7.2
+     - 
+     - 
+     - 
+     - a322e0b
+   * - signoff partial, B1 top, frozen outline
+     - top
+     - crossings, electrical, slack, frozen, structure
+     - +19.6
+     - 0
+     - +7.2
+     - 
+     - 
+     - 
+     - 6384852
 
 Records
 -------

@@ -397,7 +397,13 @@ In a clean checkout of commit a322e0b, which builds the same slice layout
 (the GDS files are equal byte for byte), the slice runs' folders were
 taken over, and the A0 top run (``make signoff_top_signoff
 SIGNOFF_OPTIONS=--record``) started at 19:57 UTC with every own step
-beside it as its ``make signoff_STEP`` target. It had not ended when this was written. Every own step
+beside it as its ``make signoff_STEP`` target. It was stopped at minute 149, with 18 checks passed and none failed
+(rebuilt, size, structure, design, equiv, placement, lvs, crossings, bench,
+grid, coverage, power, macros, electrical, parasitics, slack with setup
++19.6 ps at SS and hold +7.2 ps at FF, corners and gatesim) and 53 of its
+286 DRC windows judged; DRC, IR drop, RTL, mutants, levels, goals, faults
+and record were still to come. The run shared the machine with the own
+steps and a partial B1 top run for its first 45 minutes. Every own step
 of A0 and of the B1 slice passed. The B1 top's scan shift step failed on a
 chain that its change had forked (runs/b1_eco); after the mend of commit
 6384852 the B1 top's steps passed in the project's build.

@@ -19,7 +19,8 @@ otherwise. The allocator is the dense area at the west end of the
 spine and the collector the one in its middle.
 
 **Status: both slices are signed off. The A0 top's whole sign-off run on
-the current layout had not ended when this was written, the B1 top has no
+the current layout passed 18 checks with none failed and was stopped before
+its DRC, IR drop, mutants and planted faults were judged; the B1 top has no
 whole run on it yet, and release 1.0 is not declared.** Two faults changed the laid-out design
 (runs/core_reset). On a core reset the AXI4-Lite port could take a transfer
 while the register file behind it was already in reset, so the register
@@ -37,7 +38,10 @@ build folder, gave SIGNOFF PASS for the A0 slice and the B1 slice (28
 checks each) and passed every own check of both revisions. Its top layout
 broke the frozen outline by 0.54 um, so its A0 top run was stopped and the
 floorplan mended. In a clean checkout of commit a322e0b, which builds the
-same slice, the A0 top's whole run gave no verdict yet (the run had not ended when this was written), and every own check
+same slice, the A0 top's whole run passed 18 checks with none failed
+(slack, electrical, LVS, equivalence, bench, gatesim, coverage, power, grid
+and more) and was stopped at minute 149 with 53 of its 286 DRC windows
+judged, so it has no verdict; it needs about three hours. Every own check
 of A0 and of the B1 slice passed as its make signoff step. The B1 top's scan
 shift step failed there on a chain that the B1 change had forked. Once the
 chain order was mended (commit 6384852), the B1 top's own checks passed in
@@ -67,7 +71,7 @@ unless the row names another source.
 | Sustained rate, uniform hashing | at least 11 identifiers a cycle | 12.58 | bench `+test=workload`, sign-off bench check |
 | Beat to compacted output, no contention | at most 16 cycles | 13, required exactly on every such beat | bench `+test=latency` |
 | Slice setup / hold at 1.1 GHz | 0 or more | +47.9 / +7.5 | slice whole sign-off run |
-| Top setup / hold at 1.1 GHz | 0 or more | (run not ended) / (run not ended) | top whole sign-off run, both modes; the flow's extraction gives +30.0 / +7.7 |
+| Top setup / hold at 1.1 GHz | 0 or more | +19.6 / +7.2 | slack check of the top's whole run of commit a322e0b, both modes, before it was stopped; the flow's extraction gives +30.0 / +7.7 |
 | Flat setup / hold, func | 0 or more | +24.4 / +7.6 | own flat timing, both levels |
 | Flat setup / hold, shift at 100 MHz | 0 or more | +230.8 / +7.6 | same, with every gated register clocked |
 | Clock arrival at every register clock pin | all, in each mode | all 3,270 of the slice and 18,682 of the top, func and shift | own clock arrival check |
@@ -79,19 +83,19 @@ unless the row names another source.
 | Die outline | slice at most 10,729 um2, top at most 136,206 um2 | 10,728.5 and 136,205.2 | sign-off goals |
 | Channels between partitions | at most 12 um | 11.988 um, empty | floorplan check |
 | Static IR drop, slice share | at most 0.5% | 0.358% | slice whole sign-off run |
-| Static IR drop, top share | at most 2.5% | (run not ended) | top whole sign-off run |
-| Static IR drop, both levels | at most 3% | (run not ended) | own IR split |
+| Static IR drop, top share | at most 2.5% | not yet judged on this layout (1.505% on the layout before the change) | top whole sign-off run |
+| Static IR drop, both levels | at most 3% | not yet judged on this layout (1.864% before) | own IR split |
 | Global-route overflow before detailed routing | none | 150 tracks over the held-back share on 149 edges, none short of real tracks | the flow's global route (runs/core_reset) |
 | Router violations | 0 | 0 and 0 | both routed levels |
 | Slice DRC / LVS | clean | clean (DRC on 36 sampled windows) | slice whole sign-off run |
-| Top DRC / LVS | clean | (run not ended) | top whole sign-off run |
+| Top DRC / LVS | clean | LVS clean; DRC not yet judged on this layout | top whole sign-off run, stopped |
 | Equivalence, last netlist against the RTL | proved | proved at both levels | sign-off equiv |
-| RTL check | pass | (run not ended) | top whole sign-off run; runs/rtl_pairing |
-| Coverage, lines and branches | at least 90% | 100% / 100% at the slice, (run not ended) at the top | sign-off coverage |
-| Mutants caught, all / control | at least 85% and 70% | slice 93.3% and 100%, top (run not ended) | sign-off mutants; runs/mutants |
-| Own checks seen to fail | every one | (run not ended) | sign-off faults; the 2 planted only with `--release` were last caught in the A0 top's release run of commit 40d7bd9, on the layout before these changes |
+| RTL check | pass | not yet judged on this layout | top whole sign-off run, stopped; runs/rtl_pairing |
+| Coverage, lines and branches | at least 90% | 100% / 100% at the slice; the top's coverage check passed | sign-off coverage |
+| Mutants caught, all / control | at least 85% and 70% | slice 93.3% and 100%; top not yet judged on this RTL | sign-off mutants; runs/mutants |
+| Own checks seen to fail | every one | the two new ones (clock arrival, core reset order) seen to fail by hand; the top's faults check not yet run on this layout | sign-off faults; runs/own_checks, runs/core_reset |
 
-Sizes: the slice synthesizes to 13,627 cells and the top to (run not ended) (the
+Sizes: the slice synthesizes to 13,627 cells and the top to about 96,700 (the
 estimates were 32,000 and 38,000; runs/trial_synthesis). Routed, a slice
 holds 16,214 cells and the top 126,499 without taps and fill, 256,211 in
 the unit against the requirements' "about 290,000". The
@@ -168,9 +172,11 @@ Closed:
 
 Open:
 
-- The B1 top has no whole sign-off run on the current A0 layout. Its
-  partial run passes five checks (runs/b1_eco), and the whole run needs
-  about three hours with the machine to itself.
+- The A0 top's whole sign-off run on the current layout was stopped after
+  18 passed checks, before its DRC, IR drop, RTL check, mutants, planted
+  faults and record were judged, and the B1 top has no whole run on it; its
+  partial run passes five checks (runs/b1_eco). Each whole run needs about
+  three hours with the machine to itself.
 - Release 1.0 is not declared. The release runs of commit 40d7bd9 (both
   slices and the A0 top) were made on the layout before the core-reset
   change and don't stand for the current design, and no B1 top release run
@@ -182,9 +188,9 @@ Open:
   their main processes of 27 to 30 GB each don't fit the 47 GB machine
   together. Three ways have missed, and the item stays in `signoff/pending`
   (runs/signoff_timetable, `make_signoff_time`).
-- The top's margins are smaller on the current layout: setup (run not ended) ps at
+- The top's margins are smaller on the current layout: setup +19.6 ps at
   SS, on `in_valid` into an ingress clock gate's enable through a hold
-  buffer, and hold (run not ended) ps at FF, against +121.2 and +8.4 ps on the
+  buffer, and hold +7.2 ps at FF, against +121.2 and +8.4 ps on the
   layout before the change. They meet, with the uncertainties inside
   (runs/core_reset).
 - Global routing of the top ends with 150 tracks over the share that it
