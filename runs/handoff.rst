@@ -85,6 +85,17 @@ revisions holds no case analysis any more, and ``scan_en`` carries only its
 input delay (4 ns and 0 against ``core_clk``). The Liberty, LEF and SDC
 checks listed above were not repeated on these views.
 
+Those B1 top views were written from the change before its chain order was
+mended (commit 6384852, runs/b1_eco). In the project's build of that commit
+``make handoff THREADS=4`` then rewrote only ``b1/fdu``; the other three
+manifests kept their files and times. It waited about 24 minutes for
+10 GB of free memory, as two sign-off runs shared the machine, and its own
+sessions took under two minutes. The B1 top's GDS is 295,464,504 bytes, its
+netlist 51,417,176 and its LEF 458,667, and the LEF still differs from A0's
+only in obstructions near ``axi_wdata[2]`` (15 lines of a line diff). The
+B1 top's GDS in the hand-off folder is the same file, byte for byte, as the
+one that a clean checkout of commit 24faa66 builds with ``make b1``.
+
 Not checked
 -----------
 
