@@ -431,6 +431,46 @@ not exist.
      - 
      - 
      - 6384852
+   * - signoff_top, frozen outline, beside the B1 run
+     - top
+     - whole sign-off, killed at minute 132 when memory ran out
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24faa66
+   * - signoff partial, A0 top, DRC
+     - top
+     - drc, 286 windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 24faa66
+   * - signoff partial, A0 top, RTL and IR drop
+     - top
+     - rtl, ir (1.506%), levels; goals not judged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24faa66
+   * - signoff_b1, top, frozen outline
+     - top
+     - whole sign-off, SIGNOFF PASS, 30 checks
+     - +19.6
+     - 0
+     - +7.2
+     - 
+     - 
+     - 
+     - 24faa66
 
 Records
 -------

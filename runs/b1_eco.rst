@@ -322,9 +322,10 @@ Twenty checks passed in all. In a function run on the same patched RTL,
 with the bench as it stood an hour earlier, the B1 slice's bench, coverage
 and mutants passed.
 
-Not yet run
------------
+Whole run on the layout of commit a322e0b
+-----------------------------------------
 
-No whole sign-off run has judged the B1 top on the new A0 layout. Its
-bench, mutants, gate-level runs, power, IR drop, DRC, LVS and the record
-check are still to come; the five checks above passed.
+The whole sign-off run of the B1 top, in a clean checkout of commit 24faa66
+(which builds this B1 top unchanged), ended with SIGNOFF PASS: 30 checks
+passed, the five above among them, and lock, antenna, faults and record
+were N/A (runs/signoff_timetable).

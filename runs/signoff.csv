@@ -16,19 +16,19 @@ fdu-a0,timed_endpoints,82208
 fdu-a0,wire_length_um,1.25312e+06
 fdu-b1,bench_beat_latency_cycles,13
 fdu-b1,bench_ids_per_cycle,12.58
-fdu-b1,cell_area_um2,16391.8
+fdu-b1,cell_area_um2,16523.4
 fdu-b1,core_area_um2,86024.3
 fdu-b1,die_area_um2,136205
 fdu-b1,excepted_endpoints,16
-fdu-b1,exceptions,6
-fdu-b1,hold_slack_ns,0.003836
+fdu-b1,exceptions,5
+fdu-b1,hold_slack_ns,0.00719
 fdu-b1,max_delays_ns,0.45
 fdu-b1,period_ns,0.909
-fdu-b1,power_mw,1047.27
-fdu-b1,setup_slack_ns,0.121204
-fdu-b1,synth_cells,97258
-fdu-b1,timed_endpoints,82212
-fdu-b1,wire_length_um,1.25396e+06
+fdu-b1,power_mw,1047.52
+fdu-b1,setup_slack_ns,0.019581
+fdu-b1,synth_cells,95964
+fdu-b1,timed_endpoints,103215
+fdu-b1,wire_length_um,1.26181e+06
 fdu_slice-a0,bench_beat_latency_cycles,13
 fdu_slice-a0,bench_ids_per_cycle,12.58
 fdu_slice-a0,cell_area_um2,2332.03

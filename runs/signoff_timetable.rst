@@ -407,3 +407,57 @@ steps and a partial B1 top run for its first 45 minutes. Every own step
 of A0 and of the B1 slice passed. The B1 top's scan shift step failed on a
 chain that its change had forked (runs/b1_eco); after the mend of commit
 6384852 the B1 top's steps passed in the project's build.
+
+Both top runs of commit 24faa66
+-------------------------------
+
+The clean checkout of commit a322e0b was brought to commit 24faa66, which
+changes documents, records and the B1 top change script only. Its A0
+levels stood as built, and ``make b1`` made the B1 levels again; the B1
+top's GDS is equal byte for byte to the one in the project's build. The
+slice runs' folders of that checkout were kept. All times are UTC on
+2026-12-28.
+
+* The A0 top run (``make signoff_top_signoff THREADS=4 TOP_SIGNOFF_JOBS=2
+  SIGNOFF_OPTIONS=--record``) started at 00:01, and the B1 top run
+  (``make signoff_b1_top_signoff``, the same options) beside it at 00:39,
+  with 16 GB of swap. At 02:13, with both main processes at about 21 GB
+  and a ``make handoff`` in the project's build that had waited for free
+  memory, memory and swap were full and the kernel killed the A0 run's
+  main process at its minute 132. Until then its log had shown rebuilt,
+  size, structure, design, placement, LVS, equiv, crossings, grid, bench
+  and power passed and nothing failed; the restart emptied the folder.
+* Swap was raised to 44 GB and the A0 run started again at 02:15. At 03:36
+  it had passed only rebuilt, size, structure and design, as the two runs
+  slowed each other, so it was stopped to let the B1 run end.
+* The B1 run went on alone from 03:36 and ended at 05:37, its minute 298,
+  with SIGNOFF PASS: 30 checks passed, and lock, antenna, faults and record
+  were N/A (the B1 configuration lists no planted fault; the record check
+  wrote 15 figures to ``runs/signoff.csv``). Setup +19.6 ps at SS and hold
+  +7.2 ps at FF in the functional mode, +229.1 ps setup in shift; IR drop
+  1.506%; DRC 0 violations in 286 windows; mutants 30 of 30 caught in the
+  draw over all and 20 of 20 in the control draw, with 3 more judged
+  equivalent. ``make signoff_b1_ir_split`` then gave 0.358% + 1.506% =
+  1.864%, at most 3%.
+* Beside the B1 run, two partial runs of the A0 top in the same checkout
+  judged the checks that no A0 run on this layout has reached. ``signoff
+  run -j 4 signoff/fdu.toml --only drc`` passed in 61.5 minutes: 0
+  violations in the 286 windows drawn from the die's 1,428, the GDS
+  matching the database in wires and cells. ``--only rtl,ir,levels,goals``
+  passed the RTL check (7 of 7 items), IR drop (1.506% at the top, at
+  most 2.5%, at slice 2 and slice 7) and levels. Its goals check ended in
+  error, because the figures it compares (identifiers a cycle, beat
+  latency, die area) come from the bench and size checks, which that run
+  left out; goals is not judged by it. ``make ir_split`` on that report and
+  the slice's gives 0.358% + 1.506% = 1.864%, at most 3%.
+
+The A0 top has no run with a verdict on this layout: its mutants, faults,
+goals, record, routing, exceptions, constrained, clocks and sdc checks are
+still to be judged on it. A partial run of routing and the four
+constraint checks was started at 04:57 and stopped unfinished when the
+records were written. Two top runs side by side on this machine don't
+both end within six hours: each main process grows to 20 to 28 GB, and the DRC
+windows and the mutants wait for the two job slots of their own run. Each
+top run needs about three hours with the machine to itself, so the two
+revisions don't both end within six hours on this machine, one after the
+other or side by side, and a larger machine would be needed for that.

@@ -18,10 +18,12 @@ ones build a top whose spine is 0.54 um lower, with the same floorplan
 otherwise. The allocator is the dense area at the west end of the
 spine and the collector the one in its middle.
 
-**Status: both slices are signed off. The A0 top's whole sign-off run on
-the current layout passed 18 checks with none failed and was stopped before
-its DRC, IR drop, mutants and planted faults were judged; the B1 top has no
-whole run on it yet, and release 1.0 is not declared.** Two faults changed the laid-out design
+**Status: both slices and the B1 top are signed off: the B1 top's whole
+run of commit 24faa66 gave SIGNOFF PASS (30 checks). The A0 top has no
+whole run with a verdict on the current layout, so it is not signed off,
+and release 1.0 is not declared. No check of the A0 top has failed on it;
+its mutants, planted faults, goals, record, routing and constraint checks
+have not been judged on it.** Two faults changed the laid-out design
 (runs/core_reset). On a core reset the AXI4-Lite port could take a transfer
 while the register file behind it was already in reset, so the register
 file now enters the reset only once the port has closed (commit 6d923ac).
@@ -52,8 +54,20 @@ no lock folder beside it and is N/A, and `signoff lock` passes in the
 project's checkout. Commits after 6384852 change documents and records
 only.
 
-Open before release 1.0: the whole sign-off run of the B1 top on this
-layout, the release runs of all four configurations (those of commit
+In that checkout brought to commit 24faa66, the A0 and B1 top runs were
+started side by side; they ran out of memory together, the A0 run was
+killed at minute 132 and started again, then stopped to let the B1 run go
+on. The B1 run ended at 05:37 UTC, minute 298, with SIGNOFF PASS: 30
+checks passed (slack +19.6 ps setup at SS and +7.2 ps hold at FF, IR drop
+1.506%, DRC 0 in 286 windows, LVS, equivalence, frozen 6 of 6, bench,
+mutants 100% and 100%), and lock, antenna, faults and record N/A. Partial runs of the A0 top passed DRC (0 violations in 286
+windows), the RTL check, IR drop (1.506%) and levels
+(runs/signoff_timetable). Each top run needs about three hours with the
+machine to itself, so the two don't both end within six hours on this
+machine, one after the other or side by side.
+
+Open before release 1.0: a whole sign-off run with a verdict for the A0
+top on this layout, the release runs of all four configurations (those of commit
 40d7bd9 were made on the layout before these changes), and make signoff's
 run time, which stays over six hours for both revisions
 (`make_signoff_time` in `signoff/pending`).
@@ -64,7 +78,8 @@ Slack in ps at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
 corner (FF) for hold, with 5% OCV and the specification's uncertainty.
 Slice figures come from the `make signoff` of commit 40c28ea and top and
 flat figures from the runs of commit a322e0b (runs/signoff_timetable),
-unless the row names another source.
+unless the row names another source; commit 24faa66 builds the same
+layouts.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -83,14 +98,14 @@ unless the row names another source.
 | Die outline | slice at most 10,729 um2, top at most 136,206 um2 | 10,728.5 and 136,205.2 | sign-off goals |
 | Channels between partitions | at most 12 um | 11.988 um, empty | floorplan check |
 | Static IR drop, slice share | at most 0.5% | 0.358% | slice whole sign-off run |
-| Static IR drop, top share | at most 2.5% | not yet judged on this layout (1.505% on the layout before the change) | top whole sign-off run |
-| Static IR drop, both levels | at most 3% | not yet judged on this layout (1.864% before) | own IR split |
+| Static IR drop, top share | at most 2.5% | 1.506%, at slices 2 and 7 | partial sign-off run (`--only rtl,ir,levels,goals`), commit 24faa66 |
+| Static IR drop, both levels | at most 3% | 1.864% | own IR split on that run and the slice's |
 | Global-route overflow before detailed routing | none | 150 tracks over the held-back share on 149 edges, none short of real tracks | the flow's global route (runs/core_reset) |
 | Router violations | 0 | 0 and 0 | both routed levels |
 | Slice DRC / LVS | clean | clean (DRC on 36 sampled windows) | slice whole sign-off run |
-| Top DRC / LVS | clean | LVS clean; DRC not yet judged on this layout | top whole sign-off run, stopped |
+| Top DRC / LVS | clean | clean (DRC 0 in 286 sampled windows) | DRC: partial sign-off run (`--only drc`), commit 24faa66; LVS: whole run of commit a322e0b, stopped |
 | Equivalence, last netlist against the RTL | proved | proved at both levels | sign-off equiv |
-| RTL check | pass | not yet judged on this layout | top whole sign-off run, stopped; runs/rtl_pairing |
+| RTL check | pass | pass | partial sign-off run, commit 24faa66; runs/rtl_pairing |
 | Coverage, lines and branches | at least 90% | 100% / 100% at the slice; the top's coverage check passed | sign-off coverage |
 | Mutants caught, all / control | at least 85% and 70% | slice 93.3% and 100%; top not yet judged on this RTL | sign-off mutants; runs/mutants |
 | Own checks seen to fail | every one | the two new ones (clock arrival, core reset order) seen to fail by hand; the top's faults check not yet run on this layout | sign-off faults; runs/own_checks, runs/core_reset |
@@ -118,10 +133,10 @@ in `flow/eco/superseded/`, outside the build.
 | Setup / hold after the change, flow's extraction | +52.4 / +6.9 ps | +10.3 / +4.7 ps, as in A0 |
 | Equivalence with the resynthesized patched RTL | proved | proved, with the two spare flops mapped to their registers' names |
 | XOR of every layer below M1 against A0 | empty | empty |
-| Frozen comparison against A0 (sign-off) | 6 of 6 items | 6 of 6 items (partial run, commit 6384852) |
-| Whole sign-off run | SIGNOFF PASS, 28 checks, setup +48.1 ps, hold +7.5 ps, mutants 93.3% and 100% (make signoff, commit 40c28ea) | not yet run on this layout |
-| Slew at SS, sign-off's electrical check | pass | pass (partial run, commit 6384852); a first version of the new change failed with `axi_wdata[2]` meeting logic before a buffer |
-| Setup at SS / hold at FF, sign-off's slack check | +48.1 / +7.5 ps (whole run) | +19.6 / +7.2 ps (partial run, commit 6384852) |
+| Frozen comparison against A0 (sign-off) | 6 of 6 items | 6 of 6 items (whole run of commit 24faa66) |
+| Whole sign-off run | SIGNOFF PASS, 28 checks, setup +48.1 ps, hold +7.5 ps, mutants 93.3% and 100% (make signoff, commit 40c28ea) | SIGNOFF PASS, 30 checks, setup +19.6 ps, hold +7.2 ps, IR drop 1.506%, DRC 0, mutants 100% and 100% (commit 24faa66; runs/signoff_timetable) |
+| Slew at SS, sign-off's electrical check | pass | pass (whole run of commit 24faa66); a first version of the new change failed with `axi_wdata[2]` meeting logic before a buffer |
+| Setup at SS / hold at FF, sign-off's slack check | +48.1 / +7.5 ps (whole run) | +19.6 / +7.2 ps, shift +229.1 / +7.2 ps (whole run of commit 24faa66) |
 | Release run (`--release`) | not yet run on this build; SIGNOFF PASS at commit 40d7bd9 (runs/release) | none has ended (runs/release) |
 
 The B1 own checks pass on the final B1 netlists. Those of the slice and
@@ -165,6 +180,9 @@ Closed:
   comparison against A0 at both levels.
 - B1 slice sign-off: SIGNOFF PASS in the make signoff of commit 40c28ea,
   whose slice layout every later commit rebuilds unchanged.
+- B1 top sign-off: SIGNOFF PASS in the whole run of commit 24faa66 from a
+  clean checkout (`make signoff_b1_top_signoff SIGNOFF_OPTIONS=--record`),
+  with the B1 IR split at 1.864% of 3% (runs/signoff_timetable).
 - Hand-off views of both levels and both revisions (`make handoff`,
   runs/handoff), written again from the current layouts.
 - CI runs B1's bench and mutants at the top, the ECO stages with their
@@ -172,11 +190,18 @@ Closed:
 
 Open:
 
-- The A0 top's whole sign-off run on the current layout was stopped after
-  18 passed checks, before its DRC, IR drop, RTL check, mutants, planted
-  faults and record were judged, and the B1 top has no whole run on it; its
-  partial run passes five checks (runs/b1_eco). Each whole run needs about
-  three hours with the machine to itself.
+- The A0 top has no whole sign-off run with a verdict on the current
+  layout. Its whole runs were stopped (commit a322e0b, 18 checks passed)
+  or killed when the machine ran out of memory (commit 24faa66), and
+  partial runs then passed DRC, the RTL check, IR drop and levels; its
+  mutants, planted faults, goals, record, routing, exceptions,
+  constrained, clocks and sdc checks have not been judged on this layout,
+  though the B1 top's run passed each of them but faults and record on
+  the same layout with its change. Nothing failed. A whole run needs
+  about three hours with the machine to itself; the two top runs side by
+  side took five hours for B1 and ran out of memory (runs/signoff_timetable).
+  The A0 top rows of runs/signoff.csv still hold the figures of the layout
+  before the core-reset change.
 - Release 1.0 is not declared. The release runs of commit 40d7bd9 (both
   slices and the A0 top) were made on the layout before the core-reset
   change and don't stand for the current design, and no B1 top release run
