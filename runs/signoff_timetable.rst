@@ -439,6 +439,16 @@ slice runs' folders of that checkout were kept. All times are UTC on
   draw over all and 20 of 20 in the control draw, with 3 more judged
   equivalent. ``make signoff_b1_ir_split`` then gave 0.358% + 1.506% =
   1.864%, at most 3%.
+  The last lines of its log, as printed::
+
+     PASS  mutants      2 of 2 items passed, 15765 s
+     PASS  drc          3 of 3 items passed, 17778 s
+     PASS  levels       1 of 1 items passed, 0 s
+     PASS  goals        7 of 7 items passed, 0 s
+     N/A   faults       no [[fault]] is listed for this run
+     N/A   record       15 figures were written to runs/signoff.csv, not compared
+     SIGNOFF PASS fdu-b1: 30 passed; not applicable: lock, antenna, faults, record
+
 * Beside the B1 run, two partial runs of the A0 top in the same checkout
   judged the checks that no A0 run on this layout has reached. ``signoff
   run -j 4 signoff/fdu.toml --only drc`` passed in 61.5 minutes: 0
