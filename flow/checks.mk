@@ -72,7 +72,6 @@ clock_check: $(FLAT_FIGURES)
 ARRIVAL_DIR ?= $(FLAT_DIR)/clock_arrival
 ARRIVAL_LEVELS ?= fdu_slice fdu
 ARRIVAL_MODES ?= func shift
-ARRIVAL_EXTRA_SDC ?=
 arrival_netlist.fdu_slice = $(SLICE_FLAT_NETLIST)
 arrival_netlist.fdu = $(TOP_FLAT_NETLIST)
 arrival_libs.fdu_slice = $(LIBS_SS) $(MACRO_LIB)
@@ -84,7 +83,7 @@ define arrival_session
 log=$(ARRIVAL_DIR)/$(1)_$(2).log; \
   env ARRIVAL_LEVEL=$(1) ARRIVAL_MODE=$(2) ARRIVAL_NETLIST=$(arrival_netlist.$(1)) \
   ARRIVAL_LIBS='$(arrival_libs.$(1))' ARRIVAL_SDC=constraints/$(1)_$(2).sdc \
-  ARRIVAL_EXTRA_SDC='$(ARRIVAL_EXTRA_SDC)' ARRIVAL_PARTITION_CLOCKS='$(arrival_partitions.$(1))' \
+  ARRIVAL_PARTITION_CLOCKS='$(arrival_partitions.$(1))' \
   ARRIVAL_PHYSICAL='$(PHYSICAL_CELLS)' \
   $(STA) -no_splash -threads $(THREADS) -exit scripts/clock_arrival.tcl > $$log 2>&1; \
   session=$$?; grep -E '^(PASS|FAIL) clock_arrival_check' $$log; \

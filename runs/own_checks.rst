@@ -64,9 +64,9 @@ at each level in each mode: it loads the level's final netlist and the
 mode's constraints, and fails when any register clock pin, macro clock pin
 or slice ``core_clk`` pin has no arrival. On that layout it passes at both
 levels in both modes for A0 and B1 (slice 3,270 pins, top 18,682). With a
-case value of 1 on ``scan_en`` read after the top's shift constraints
-(``tests/cases/clock_arrival/scan_en_held.sdc``, a planted fault of the
-top's sign-off), it fails::
+case value of 1 on ``scan_en`` added to the top's shift constraints
+(``tests/faults/scan_en_held.patch``, a planted fault of the top's
+sign-off), it fails::
 
    FAIL clock_arrival_check fdu shift: 14896 of 18682 register clock pins have no clock arrival
 

@@ -39,9 +39,6 @@ if {[llength $unknown]} {
 # Constraints of the mode, with the clocks propagated as in sign-off
 set ::clock_tree_built 1
 read_sdc $::env(ARRIVAL_SDC)
-foreach extra $::env(ARRIVAL_EXTRA_SDC) {
-  read_sdc $extra
-}
 set_propagated_clock [all_clocks]
 
 # Register clock pins

@@ -99,7 +99,8 @@ needs = ["build/fdu_slice/9_final.v", "build/fdu/9_final.v"]
 
 [[fault]]
 name = "clock_arrival_held"
-command = "make THREADS=4 clock_arrival_check ARRIVAL_LEVELS=fdu ARRIVAL_MODES=shift ARRIVAL_EXTRA_SDC=tests/cases/clock_arrival/scan_en_held.sdc ARRIVAL_DIR=build/checks/clock_arrival_fault"
+patch = "tests/faults/scan_en_held.patch"
+command = "make THREADS=4 clock_arrival_check ARRIVAL_LEVELS=fdu ARRIVAL_MODES=shift ARRIVAL_DIR=build/checks/clock_arrival_fault"
 says = "have no clock arrival"
 needs = ["build/fdu_slice/9_final.v", "build/fdu_slice/fdu_slice_ss.lib", "build/fdu/9_final.v"]
 
