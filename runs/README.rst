@@ -471,6 +471,26 @@ not exist.
      - 
      - 
      - 24faa66
+   * - signoff_top, frozen outline, alone
+     - top
+     - whole sign-off, SIGNOFF FAIL: 29 checks passed, faults could not plant one fault
+     - +19.6
+     - 0
+     - +7.2
+     - 
+     - 0
+     - 16,523
+     - 5b1fc6d
+   * - signoff partial, A0 top, faults
+     - top
+     - faults, 10 of 10
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0fb1015
 
 Records
 -------

@@ -1,19 +1,19 @@
 name,figure,value
 fdu-a0,bench_beat_latency_cycles,13
 fdu-a0,bench_ids_per_cycle,12.58
-fdu-a0,cell_area_um2,16391.8
+fdu-a0,cell_area_um2,16523.4
 fdu-a0,core_area_um2,86024.3
 fdu-a0,die_area_um2,136205
 fdu-a0,excepted_endpoints,16
-fdu-a0,exceptions,6
-fdu-a0,hold_slack_ns,0.008415
+fdu-a0,exceptions,5
+fdu-a0,hold_slack_ns,0.00719
 fdu-a0,max_delays_ns,0.45
 fdu-a0,period_ns,0.909
-fdu-a0,power_mw,1047.3
-fdu-a0,setup_slack_ns,0.121204
-fdu-a0,synth_cells,95758
-fdu-a0,timed_endpoints,82208
-fdu-a0,wire_length_um,1.25312e+06
+fdu-a0,power_mw,1047.55
+fdu-a0,setup_slack_ns,0.019586
+fdu-a0,synth_cells,96712
+fdu-a0,timed_endpoints,103211
+fdu-a0,wire_length_um,1.26105e+06
 fdu-b1,bench_beat_latency_cycles,13
 fdu-b1,bench_ids_per_cycle,12.58
 fdu-b1,cell_area_um2,16523.4

@@ -471,3 +471,65 @@ windows and the mutants wait for the two job slots of their own run. Each
 top run needs about three hours with the machine to itself, so the two
 revisions don't both end within six hours on this machine, one after the
 other or side by side, and a larger machine would be needed for that.
+
+The A0 top run of commit 5b1fc6d
+--------------------------------
+
+The same checkout, brought to commit 5b1fc6d (documents and records only
+since 24faa66, so the same layouts), ran the A0 top alone with ``make
+signoff_top_signoff THREADS=4 TOP_SIGNOFF_JOBS=2 SIGNOFF_OPTIONS=--record``
+from 08:26 UTC on 2026-12-28 to 13:24, about 298 minutes, with nothing else
+on the machine. Memory peaked at 08:54, in the proof models of the RTL
+check and the equivalence check, at 48.3 GB used and 5.7 GB of swap (7.9 GB
+at 08:56); nothing was killed. The checks ended at these seconds into the
+run:
+
+============  ======  ====================================================
+check         ended   result
+============  ======  ====================================================
+size              40  2 of 2
+structure         67  7 of 7
+design           107  14 of 14
+equiv            313  6 of 6
+crossings       1530  5 of 5
+placement       7389  4 of 4
+coverage        7482  3 of 3
+bench           7484  15 of 15; 12.58 identifiers a cycle, 13 cycles
+lvs             7501  7 of 7
+power           9164  3 of 3; 1,047.6 mW
+gatesim         9397  24 of 24
+rtl            10025  7 of 7
+grid           10508  7 of 7
+electrical     10851  13 of 13
+slack          10860  42 of 42; setup +19.6 ps at SS, hold +7.2 ps at FF
+ir             11043  2 of 2; 1.506%
+macros         11404  7 of 7
+exceptions     14875  3 of 3
+sdc            14877  20 of 20, with clocks and constrained
+routing        15887  6 of 6
+mutants        16168  30 of 30 and 20 of 20 caught, 3 more equivalent
+drc            17851  0 violations in 286 windows
+goals          17851  3 of 3
+faults         +28    error: 9 of 10
+============  ======  ====================================================
+
+The run ended with SIGNOFF FAIL: 29 checks passed, lock, frozen, antenna
+and record were N/A, and the faults check ended in error on one fault::
+
+   ERROR faults       9 of 10 items passed, 28 s
+           error clock_arrival_held: a fault needs a patch or a build (or both), and one of fails and command
+   SIGNOFF FAIL fdu-a0 (not signed off): 29 passed; failed: faults; not applicable: lock, frozen, antenna, record
+
+The fault that plants a held ``scan_en`` in the top's shift constraints had
+been declared with a command alone, reading the held case as an extra
+constraints file, so the sign-off could not plant it. No run before had
+reached the A0 top's faults check since that fault was added (the B1
+configuration lists no fault). Commit 0fb1015 plants it as a patch to the
+top's shift constraints instead; on this layout the clock arrival check
+then fails as it should (``14896 of 18682 register clock pins have no clock
+arrival``) and passes without the patch, and ``signoff run signoff/fdu.toml
+--only faults`` passed 10 of 10 faults in 116 s, with the two release-only
+faults not planted. The record check of this run wrote its 15 figures to
+``runs/signoff.csv`` (setup +19.586 ps, hold +7.19 ps, 103,211 timed
+endpoints, 96,712 synthesized cells, 1,047.55 mW), in place of the A0 top's
+figures of the layout before the core-reset change.

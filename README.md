@@ -19,11 +19,13 @@ otherwise. The allocator is the dense area at the west end of the
 spine and the collector the one in its middle.
 
 **Status: both slices and the B1 top are signed off: the B1 top's whole
-run of commit 24faa66 gave SIGNOFF PASS (30 checks). The A0 top has no
-whole run with a verdict on the current layout, so it is not signed off,
-and release 1.0 is not declared. No check of the A0 top has failed on it;
-its mutants, planted faults, goals, record, routing and constraint checks
-have not been judged on it.** Two faults changed the laid-out design
+run of commit 24faa66 gave SIGNOFF PASS (30 checks). The A0 top's whole
+run of commit 5b1fc6d, on the current layout, passed 29 checks and ended
+in SIGNOFF FAIL on one: its faults check could not plant a fault that was
+declared with a command alone. Commit 0fb1015 plants that fault as a patch,
+and the faults check then passed 10 of 10 in a partial run. The A0 top is
+not signed off until a whole run gives SIGNOFF PASS, and release 1.0 is not
+declared.** Two faults changed the laid-out design
 (runs/core_reset). On a core reset the AXI4-Lite port could take a transfer
 while the register file behind it was already in reset, so the register
 file now enters the reset only once the port has closed (commit 6d923ac).
@@ -43,7 +45,7 @@ floorplan mended. In a clean checkout of commit a322e0b, which builds the
 same slice, the A0 top's whole run passed 18 checks with none failed
 (slack, electrical, LVS, equivalence, bench, gatesim, coverage, power, grid
 and more) and was stopped at minute 149 with 53 of its 286 DRC windows
-judged, so it has no verdict; it needs about three hours. Every own check
+judged, so it has no verdict. Every own check
 of A0 and of the B1 slice passed as its make signoff step. The B1 top's scan
 shift step failed there on a chain that the B1 change had forked. Once the
 chain order was mended (commit 6384852), the B1 top's own checks passed in
@@ -62,11 +64,19 @@ checks passed (slack +19.6 ps setup at SS and +7.2 ps hold at FF, IR drop
 1.506%, DRC 0 in 286 windows, LVS, equivalence, frozen 6 of 6, bench,
 mutants 100% and 100%), and lock, antenna, faults and record N/A. Partial runs of the A0 top passed DRC (0 violations in 286
 windows), the RTL check, IR drop (1.506%) and levels
-(runs/signoff_timetable). Each top run needs about three hours with the
-machine to itself, so the two don't both end within six hours on this
-machine, one after the other or side by side.
+(runs/signoff_timetable). A top run took about five hours with the
+machine to itself on this layout (A0, commit 5b1fc6d), so the two don't
+both end within six hours on this machine, one after the other or side by
+side.
 
-Open before release 1.0: a whole sign-off run with a verdict for the A0
+The A0 top's whole run of commit 5b1fc6d (08:26 to 13:24 UTC, alone on the
+machine) passed slack (+19.6 ps setup at SS, +7.2 ps hold at FF, +229.1 ps
+setup in shift), IR drop (1.506%), DRC (0 in 286 windows), LVS,
+equivalence, the RTL check, mutants (30 of 30 and 20 of 20), goals, routing
+and the constraint checks, 29 in all; only faults failed, as above
+(runs/signoff_timetable).
+
+Open before release 1.0: a whole sign-off run with SIGNOFF PASS for the A0
 top on this layout, the release runs of all four configurations (those of commit
 40d7bd9 were made on the layout before these changes), and make signoff's
 run time, which stays over six hours for both revisions
@@ -76,17 +86,18 @@ run time, which stays over six hours for both revisions
 
 Slack in ps at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
 corner (FF) for hold, with 5% OCV and the specification's uncertainty.
-Slice figures come from the `make signoff` of commit 40c28ea and top and
-flat figures from the runs of commit a322e0b (runs/signoff_timetable),
-unless the row names another source; commit 24faa66 builds the same
-layouts.
+Slice figures come from the `make signoff` of commit 40c28ea, top
+figures from the A0 top's whole run of commit 5b1fc6d (29 checks passed,
+faults failed; runs/signoff_timetable) and flat figures from the runs of
+commit a322e0b, unless the row names another source; commits a322e0b to
+0fb1015 build the same layouts.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Sustained rate, uniform hashing | at least 11 identifiers a cycle | 12.58 | bench `+test=workload`, sign-off bench check |
 | Beat to compacted output, no contention | at most 16 cycles | 13, required exactly on every such beat | bench `+test=latency` |
 | Slice setup / hold at 1.1 GHz | 0 or more | +47.9 / +7.5 | slice whole sign-off run |
-| Top setup / hold at 1.1 GHz | 0 or more | +19.6 / +7.2 | slack check of the top's whole run of commit a322e0b, both modes, before it was stopped; the flow's extraction gives +30.0 / +7.7 |
+| Top setup / hold at 1.1 GHz | 0 or more | +19.6 / +7.2 | slack check of the top's whole run, both modes; the flow's extraction gives +30.0 / +7.7 |
 | Flat setup / hold, func | 0 or more | +24.4 / +7.6 | own flat timing, both levels |
 | Flat setup / hold, shift at 100 MHz | 0 or more | +230.8 / +7.6 | same, with every gated register clocked |
 | Clock arrival at every register clock pin | all, in each mode | all 3,270 of the slice and 18,682 of the top, func and shift | own clock arrival check |
@@ -98,17 +109,17 @@ layouts.
 | Die outline | slice at most 10,729 um2, top at most 136,206 um2 | 10,728.5 and 136,205.2 | sign-off goals |
 | Channels between partitions | at most 12 um | 11.988 um, empty | floorplan check |
 | Static IR drop, slice share | at most 0.5% | 0.358% | slice whole sign-off run |
-| Static IR drop, top share | at most 2.5% | 1.506%, at slices 2 and 7 | partial sign-off run (`--only rtl,ir,levels,goals`), commit 24faa66 |
-| Static IR drop, both levels | at most 3% | 1.864% | own IR split on that run and the slice's |
+| Static IR drop, top share | at most 2.5% | 1.506%, at slices 2 and 7 | top's whole run |
+| Static IR drop, both levels | at most 3% | 1.864% | own IR split on the top's partial run of commit 24faa66 (`--only rtl,ir,levels,goals`, the same 1.506%) and the slice's |
 | Global-route overflow before detailed routing | none | 150 tracks over the held-back share on 149 edges, none short of real tracks | the flow's global route (runs/core_reset) |
 | Router violations | 0 | 0 and 0 | both routed levels |
 | Slice DRC / LVS | clean | clean (DRC on 36 sampled windows) | slice whole sign-off run |
-| Top DRC / LVS | clean | clean (DRC 0 in 286 sampled windows) | DRC: partial sign-off run (`--only drc`), commit 24faa66; LVS: whole run of commit a322e0b, stopped |
+| Top DRC / LVS | clean | clean (DRC 0 in 286 sampled windows) | top's whole run |
 | Equivalence, last netlist against the RTL | proved | proved at both levels | sign-off equiv |
-| RTL check | pass | pass | partial sign-off run, commit 24faa66; runs/rtl_pairing |
+| RTL check | pass | pass | top's whole run; runs/rtl_pairing |
 | Coverage, lines and branches | at least 90% | 100% / 100% at the slice; the top's coverage check passed | sign-off coverage |
-| Mutants caught, all / control | at least 85% and 70% | slice 93.3% and 100%; top not yet judged on this RTL | sign-off mutants; runs/mutants |
-| Own checks seen to fail | every one | the two new ones (clock arrival, core reset order) seen to fail by hand; the top's faults check not yet run on this layout | sign-off faults; runs/own_checks, runs/core_reset |
+| Mutants caught, all / control | at least 85% and 70% | slice 93.3% and 100%; top 100% (30 of 30) and 100% (20 of 20) | sign-off mutants, whole runs; runs/mutants |
+| Own checks seen to fail | every one | 10 of 10 planted faults fail their checks, 2 more planted only at a release; the whole run of commit 5b1fc6d failed its faults check on a fault that it could not plant | sign-off faults, `--only faults` of commit 0fb1015; runs/own_checks, runs/core_reset |
 
 Sizes: the slice synthesizes to 13,627 cells and the top to about 96,700 (the
 estimates were 32,000 and 38,000; runs/trial_synthesis). Routed, a slice
@@ -190,25 +201,20 @@ Closed:
 
 Open:
 
-- The A0 top has no whole sign-off run with a verdict on the current
-  layout. Its whole runs were stopped (commit a322e0b, 18 checks passed)
-  or killed when the machine ran out of memory (commit 24faa66), and
-  partial runs then passed DRC, the RTL check, IR drop and levels; its
-  mutants, planted faults, goals, record, routing, exceptions,
-  constrained, clocks and sdc checks have not been judged on this layout,
-  though the B1 top's run passed each of them but faults and record on
-  the same layout with its change. Nothing failed. A whole run needs
-  about three hours with the machine to itself; the two top runs side by
-  side took five hours for B1 and ran out of memory (runs/signoff_timetable).
-  The A0 top rows of runs/signoff.csv still hold the figures of the layout
-  before the core-reset change.
+- The A0 top is not signed off. Its whole run of commit 5b1fc6d passed 29
+  checks and failed faults, on a fault declared with a command alone;
+  with the fault planted as a patch (commit 0fb1015) the faults check
+  passed in a partial run, and a whole run with SIGNOFF PASS is still to
+  be recorded. A whole top run takes about five hours with the machine to
+  itself (runs/signoff_timetable).
 - Release 1.0 is not declared. The release runs of commit 40d7bd9 (both
   slices and the A0 top) were made on the layout before the core-reset
   change and don't stand for the current design, and no B1 top release run
   has ended (runs/release).
 - make signoff of both revisions takes longer than six hours with the top
-  runs one after the other: each takes about three hours whatever its job
-  count, on about two busy cores. Side by side, measured from a clean
+  runs one after the other: each took about three hours on the layout
+  before the core-reset change and about five on the current one (A0 top
+  alone, commit 5b1fc6d), whatever its job count, on about two busy cores. Side by side, measured from a clean
   checkout of commit 40d7bd9, the two top runs were slower still, because
   their main processes of 27 to 30 GB each don't fit the 47 GB machine
   together. Three ways have missed, and the item stays in `signoff/pending`
