@@ -491,6 +491,16 @@ not exist.
      - 
      - 
      - 0fb1015
+   * - signoff_top, frozen outline, alone
+     - top
+     - whole sign-off, SIGNOFF PASS, 30 checks
+     - +19.6
+     - 0
+     - +7.2
+     - 
+     - 0
+     - 16,523
+     - 0fb1015
 
 Records
 -------

@@ -533,3 +533,67 @@ faults not planted. The record check of this run wrote its 15 figures to
 ``runs/signoff.csv`` (setup +19.586 ps, hold +7.19 ps, 103,211 timed
 endpoints, 96,712 synthesized cells, 1,047.55 mW), in place of the A0 top's
 figures of the layout before the core-reset change.
+
+The A0 top run of commit 0fb1015
+--------------------------------
+
+The same checkout, brought to commit 0fb1015, ran the same target (``make
+signoff_top_signoff THREADS=4 TOP_SIGNOFF_JOBS=2 SIGNOFF_OPTIONS=--record``)
+alone on the machine from 14:59 UTC on 2026-12-28 to 19:54, 295 minutes.
+Memory peaked at 16:10 at 46.5 GB used, with the bench's compile beside
+the proof models, and no swap was used. The checks ended at these seconds
+into the run:
+
+============  ======  ====================================================
+check         ended   result
+============  ======  ====================================================
+size              44  2 of 2
+structure         72  7 of 7
+design           104  14 of 14
+equiv            202  6 of 6
+placement       5681  4 of 4
+bench           5863  15 of 15; 12.58 identifiers a cycle, 13 cycles
+coverage        6880  3 of 3
+grid            6973  7 of 7
+lvs             7106  7 of 7
+macros          8026  7 of 7
+crossings       8316  5 of 5
+power           8903  3 of 3; 1,047.6 mW
+rtl            10076  7 of 7
+gatesim        10110  24 of 24
+electrical     10655  13 of 13
+slack          10669  42 of 42; setup +19.6 ps at SS, hold +7.2 ps at FF
+ir             11025  2 of 2; 1.506%
+sdc            14995  20 of 20, with exceptions, clocks and constrained
+routing        15638  6 of 6
+mutants        16308  30 of 30 and 20 of 20 caught, 3 more equivalent
+drc            17535  0 violations in 286 windows
+goals          17535  3 of 3
+faults          +108  10 of 10
+============  ======  ====================================================
+
+The last lines of its log, as printed::
+
+   PASS  mutants      2 of 2 items passed, 16308 s
+   PASS  drc          3 of 3 items passed, 17535 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 108 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fdu-a0: 30 passed; not applicable: lock, frozen, antenna, record
+
+Lock is N/A because the clone has no lock folder beside it, frozen because
+the A0 configuration, the base revision, freezes nothing, and antenna because the kit has no antenna rules.
+The figures that the record check wrote to ``runs/signoff.csv`` equal those
+of the run of commit 5b1fc6d. ``make ir_split`` on this report and the
+slice's gave::
+
+   PASS ir_split fdu_slice: 0.358% (limit 0.5%, run fdu_slice-a0 PASS, build/signoff_fdu_slice/report.json)
+   PASS ir_split fdu: 1.506% (limit 2.5%, run fdu-a0 PASS, build/signoff_fdu/report.json)
+   PASS ir_split sum: 1.864% (limit 3%)
+
+With this run, each of the four configurations has a whole run with
+SIGNOFF PASS on the current layouts: both slices in the make signoff of
+commit 40c28ea, the B1 top in the run of commit 24faa66 and the A0 top
+here. make signoff of both revisions in one go still takes longer than six
+hours on this machine (``make_signoff_time``).

@@ -18,68 +18,43 @@ ones build a top whose spine is 0.54 um lower, with the same floorplan
 otherwise. The allocator is the dense area at the west end of the
 spine and the collector the one in its middle.
 
-**Status: both slices and the B1 top are signed off: the B1 top's whole
-run of commit 24faa66 gave SIGNOFF PASS (30 checks). The A0 top's whole
-run of commit 5b1fc6d, on the current layout, passed 29 checks and ended
-in SIGNOFF FAIL on one: its faults check could not plant a fault that was
-declared with a command alone. Commit 0fb1015 plants that fault as a patch,
-and the faults check then passed 10 of 10 in a partial run. The A0 top is
-not signed off until a whole run gives SIGNOFF PASS, and release 1.0 is not
-declared.** Two faults changed the laid-out design
-(runs/core_reset). On a core reset the AXI4-Lite port could take a transfer
-while the register file behind it was already in reset, so the register
-file now enters the reset only once the port has closed (commit 6d923ac).
-And the top's shift constraints held `scan_en` at 1, which stops the clock
-at every clock gate in the timer and left every gated register of the top
-untimed in shift mode; `scan_en` is now left free, and a new own check holds
-every register clock pin to an arrival in each mode (commit 8d45bb1). The
-A0 top was laid out again with its frozen outline (commit a322e0b), and the
-B1 top change was made anew on that layout (runs/b1_eco). The slice's
-layout is the same as before.
+**Status: the four configurations, A0 and B1 at each level, are signed
+off on the current layouts. Release 1.0 is not declared.**
 
-The `make signoff` of commit 40c28ea, from a clean checkout with an empty
-build folder, gave SIGNOFF PASS for the A0 slice and the B1 slice (28
-checks each) and passed every own check of both revisions. Its top layout
-broke the frozen outline by 0.54 um, so its A0 top run was stopped and the
-floorplan mended. In a clean checkout of commit a322e0b, which builds the
-same slice, the A0 top's whole run passed 18 checks with none failed
-(slack, electrical, LVS, equivalence, bench, gatesim, coverage, power, grid
-and more) and was stopped at minute 149 with 53 of its 286 DRC windows
-judged, so it has no verdict. Every own check
-of A0 and of the B1 slice passed as its make signoff step. The B1 top's scan
-shift step failed there on a chain that the B1 change had forked. Once the
-chain order was mended (commit 6384852), the B1 top's own checks passed in
-the project's build, and so did crossings, electrical, slack (+19.6 ps
-setup, +7.2 ps hold), frozen and structure in a partial sign-off run
-(runs/signoff_timetable, runs/b1_eco). In a clone the lock comparison has
-no lock folder beside it and is N/A, and `signoff lock` passes in the
-project's checkout. Commits after 6384852 change documents and records
-only.
+| Configuration | Verdict | Run | Commit |
+|---|---|---|---|
+| A0 slice | SIGNOFF PASS, 28 checks | `make signoff`, clean checkout, empty build folder | 40c28ea |
+| B1 slice | SIGNOFF PASS, 28 checks | same | 40c28ea |
+| A0 top | SIGNOFF PASS, 30 checks | `make signoff_top_signoff SIGNOFF_OPTIONS=--record`, clean checkout, alone on the machine | 0fb1015 |
+| B1 top | SIGNOFF PASS, 30 checks | `make signoff_b1_top_signoff SIGNOFF_OPTIONS=--record`, clean checkout | 24faa66 |
 
-In that checkout brought to commit 24faa66, the A0 and B1 top runs were
-started side by side; they ran out of memory together, the A0 run was
-killed at minute 132 and started again, then stopped to let the B1 run go
-on. The B1 run ended at 05:37 UTC, minute 298, with SIGNOFF PASS: 30
-checks passed (slack +19.6 ps setup at SS and +7.2 ps hold at FF, IR drop
-1.506%, DRC 0 in 286 windows, LVS, equivalence, frozen 6 of 6, bench,
-mutants 100% and 100%), and lock, antenna, faults and record N/A. Partial runs of the A0 top passed DRC (0 violations in 286
-windows), the RTL check, IR drop (1.506%) and levels
-(runs/signoff_timetable). A top run took about five hours with the
-machine to itself on this layout (A0, commit 5b1fc6d), so the two don't
-both end within six hours on this machine, one after the other or side by
-side.
+Every later commit builds the same layouts: the slices since commit
+40c28ea, the A0 top since a322e0b and the B1 top since 6384852; the
+commits after 0fb1015 change documents and records only. Every own check
+of both revisions passes on these layouts, those of the B1 top since the
+chain order was mended (runs/signoff_timetable, runs/b1_eco). In a clone
+the lock comparison has no lock folder beside it and is N/A; `signoff
+lock` passes in the project's checkout. The A0 top's run: setup +19.6 ps
+at SS and hold +7.2 ps at FF in the functional mode and +229.1 ps setup in
+shift, IR drop 1.506% (1.864% with the slice's share, at most 3%), DRC 0
+violations in 286 windows, LVS, equivalence, the RTL check, mutants 30 of
+30 and 20 of 20, planted faults 10 of 10 and 1,047.6 mW; lock, frozen,
+antenna and record are N/A (runs/signoff_timetable).
 
-The A0 top's whole run of commit 5b1fc6d (08:26 to 13:24 UTC, alone on the
-machine) passed slack (+19.6 ps setup at SS, +7.2 ps hold at FF, +229.1 ps
-setup in shift), IR drop (1.506%), DRC (0 in 286 windows), LVS,
-equivalence, the RTL check, mutants (30 of 30 and 20 of 20), goals, routing
-and the constraint checks, 29 in all; only faults failed, as above
-(runs/signoff_timetable).
+Two faults changed the laid-out design (runs/core_reset). On a core reset
+the AXI4-Lite port could take a transfer while the register file behind it
+was already in reset, so the register file now enters the reset only once
+the port has closed (commit 6d923ac). And the top's shift constraints held
+`scan_en` at 1, which stops the clock at every clock gate in the timer;
+`scan_en` is now left free, and an own check holds every register clock
+pin to an arrival in each mode (commit 8d45bb1). The A0 top was laid out
+again with its frozen outline (commit a322e0b), and the B1 top change was
+made anew on that layout (runs/b1_eco). The slice's layout is the same as
+before.
 
-Open before release 1.0: a whole sign-off run with SIGNOFF PASS for the A0
-top on this layout, the release runs of all four configurations (those of commit
-40d7bd9 were made on the layout before these changes), and make signoff's
-run time, which stays over six hours for both revisions
+Open before release 1.0: the release runs of all four configurations
+(those of commit 40d7bd9 were made on the layout before these changes), and
+make signoff's run time, which stays over six hours for both revisions
 (`make_signoff_time` in `signoff/pending`).
 
 ## Targets and results, A0
@@ -87,10 +62,10 @@ run time, which stays over six hours for both revisions
 Slack in ps at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
 corner (FF) for hold, with 5% OCV and the specification's uncertainty.
 Slice figures come from the `make signoff` of commit 40c28ea, top
-figures from the A0 top's whole run of commit 5b1fc6d (29 checks passed,
-faults failed; runs/signoff_timetable) and flat figures from the runs of
-commit a322e0b, unless the row names another source; commits a322e0b to
-0fb1015 build the same layouts.
+figures from the A0 top's whole run of commit 0fb1015 (SIGNOFF PASS;
+runs/signoff_timetable) and flat figures from the runs of commit a322e0b,
+unless the row names another source; every commit since a322e0b builds
+the same layouts.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -110,7 +85,7 @@ commit a322e0b, unless the row names another source; commits a322e0b to
 | Channels between partitions | at most 12 um | 11.988 um, empty | floorplan check |
 | Static IR drop, slice share | at most 0.5% | 0.358% | slice whole sign-off run |
 | Static IR drop, top share | at most 2.5% | 1.506%, at slices 2 and 7 | top's whole run |
-| Static IR drop, both levels | at most 3% | 1.864% | own IR split on the top's partial run of commit 24faa66 (`--only rtl,ir,levels,goals`, the same 1.506%) and the slice's |
+| Static IR drop, both levels | at most 3% | 1.864% | own IR split on the top's whole run and the slice's |
 | Global-route overflow before detailed routing | none | 150 tracks over the held-back share on 149 edges, none short of real tracks | the flow's global route (runs/core_reset) |
 | Router violations | 0 | 0 and 0 | both routed levels |
 | Slice DRC / LVS | clean | clean (DRC on 36 sampled windows) | slice whole sign-off run |
@@ -119,7 +94,7 @@ commit a322e0b, unless the row names another source; commits a322e0b to
 | RTL check | pass | pass | top's whole run; runs/rtl_pairing |
 | Coverage, lines and branches | at least 90% | 100% / 100% at the slice; the top's coverage check passed | sign-off coverage |
 | Mutants caught, all / control | at least 85% and 70% | slice 93.3% and 100%; top 100% (30 of 30) and 100% (20 of 20) | sign-off mutants, whole runs; runs/mutants |
-| Own checks seen to fail | every one | 10 of 10 planted faults fail their checks, 2 more planted only at a release; the whole run of commit 5b1fc6d failed its faults check on a fault that it could not plant | sign-off faults, `--only faults` of commit 0fb1015; runs/own_checks, runs/core_reset |
+| Own checks seen to fail | every one | 10 of 10 planted faults fail their checks; 2 more are planted only at a release | sign-off faults, top's whole run; runs/own_checks, runs/core_reset |
 
 Sizes: the slice synthesizes to 13,627 cells and the top to about 96,700 (the
 estimates were 32,000 and 38,000; runs/trial_synthesis). Routed, a slice
@@ -191,6 +166,9 @@ Closed:
   comparison against A0 at both levels.
 - B1 slice sign-off: SIGNOFF PASS in the make signoff of commit 40c28ea,
   whose slice layout every later commit rebuilds unchanged.
+- A0 top sign-off: SIGNOFF PASS in the whole run of commit 0fb1015 from a
+  clean checkout (`make signoff_top_signoff SIGNOFF_OPTIONS=--record`),
+  with the IR split at 1.864% of 3% (runs/signoff_timetable).
 - B1 top sign-off: SIGNOFF PASS in the whole run of commit 24faa66 from a
   clean checkout (`make signoff_b1_top_signoff SIGNOFF_OPTIONS=--record`),
   with the B1 IR split at 1.864% of 3% (runs/signoff_timetable).
@@ -201,12 +179,6 @@ Closed:
 
 Open:
 
-- The A0 top is not signed off. Its whole run of commit 5b1fc6d passed 29
-  checks and failed faults, on a fault declared with a command alone;
-  with the fault planted as a patch (commit 0fb1015) the faults check
-  passed in a partial run, and a whole run with SIGNOFF PASS is still to
-  be recorded. A whole top run takes about five hours with the machine to
-  itself (runs/signoff_timetable).
 - Release 1.0 is not declared. The release runs of commit 40d7bd9 (both
   slices and the A0 top) were made on the layout before the core-reset
   change and don't stand for the current design, and no B1 top release run
@@ -214,8 +186,9 @@ Open:
 - make signoff of both revisions takes longer than six hours with the top
   runs one after the other: each took about three hours on the layout
   before the core-reset change and about five on the current one (A0 top
-  alone, commit 5b1fc6d), whatever its job count, on about two busy cores. Side by side, measured from a clean
-  checkout of commit 40d7bd9, the two top runs were slower still, because
+  alone, commits 5b1fc6d and 0fb1015), whatever its job count, on about
+  two busy cores. Side by side, measured from a clean checkout of commit
+  40d7bd9, the two top runs were slower still, because
   their main processes of 27 to 30 GB each don't fit the 47 GB machine
   together. Three ways have missed, and the item stays in `signoff/pending`
   (runs/signoff_timetable, `make_signoff_time`).
