@@ -148,7 +148,9 @@ clock-path slew limit, so clock slew is not judged.
 
 Fill, tap and decap cells and the macros are not counted.
 
-The IR split was not judged, because the top has no whole sign-off run yet.
+On that database the IR split was not judged, because the top had no whole
+sign-off run then. On the current layout it passes at 0.358% + 1.506% =
+1.864%, on the A0 top's whole run of commit 0fb1015 (runs/signoff_timetable).
 The slice's last whole run read 0.358% against its share of 0.5%.
 
 Seen to fail
